@@ -7,53 +7,53 @@
 module lds_lane
   import lds_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              clk_stage,
-  input  logic                              rst_n,
-  input  logic [LANE_SCAN_CHAINS-1:0]       scan_in,
-  output logic [LANE_SCAN_CHAINS-1:0]       scan_out,
-  input  logic                              scan_en,
-  input  logic                              test_mode,
-  input  logic                              req_valid,
-  output logic                              req_ready,
-  input  logic [1:0]                        req_op,
-  input  logic                              req_beat,
-  input  logic [TAG_BITS-1:0]               req_tag,
-  input  logic [ADDR_BITS-1:0]              req_offset,
-  input  logic [LANES-1:0]                  req_mask,
-  input  logic [LANES*ADDR_BITS-1:0]        req_addr,
-  input  logic [LANES*DATA_BITS-1:0]        req_data,
-  output logic                              ret_valid,
-  output logic [TAG_BITS-1:0]               ret_tag,
-  output logic                              ret_beat,
-  output logic [LANES-1:0]                  ret_mask,
-  output logic [LANES*DATA_BITS-1:0]        ret_data,
-  output logic                              stage_busy,
-  output logic                              replay_pass,
-  output logic [1:0]                        xbar_req_g01_group_en,
-  output logic                              xbar_req_g01_first,
-  output logic [15:0]                       xbar_req_g01_bank_en,
-  output logic [15:0]                       xbar_req_g01_bank_we,
-  output logic [15:0]                       xbar_req_g01_stage_we,
-  output logic [31:0]                       xbar_req_g01_ret_en,
-  output logic                              xbar_req_g01_ret_stage,
-  output logic [63:0]                       xbar_req_g01_bank_lane,
-  output logic [LANES*ROW_BITS-1:0]         xbar_req_g01_row,
-  output logic [LANES*DATA_BITS-1:0]        xbar_req_g01_data,
-  output logic [LANES*3-1:0]                xbar_req_g01_ret_bank,
-  output logic [1:0]                        xbar_req_g23_group_en,
-  output logic                              xbar_req_g23_first,
-  output logic [15:0]                       xbar_req_g23_bank_en,
-  output logic [15:0]                       xbar_req_g23_bank_we,
-  output logic [15:0]                       xbar_req_g23_stage_we,
-  output logic [31:0]                       xbar_req_g23_ret_en,
-  output logic                              xbar_req_g23_ret_stage,
-  output logic [63:0]                       xbar_req_g23_bank_lane,
-  output logic [LANES*ROW_BITS-1:0]         xbar_req_g23_row,
-  output logic [LANES*DATA_BITS-1:0]        xbar_req_g23_data,
-  output logic [LANES*3-1:0]                xbar_req_g23_ret_bank,
-  input  logic [LANES*DATA_BITS-1:0]        xbar_ret_g01_data,
-  input  logic [LANES*DATA_BITS-1:0]        xbar_ret_g23_data
+  input  logic                                 clk,
+  input  logic                                 clk_stage,
+  input  logic                                 rst_n,
+  input  logic [LANE_SCAN_CHAINS-1:0]          scan_in,
+  output logic [LANE_SCAN_CHAINS-1:0]          scan_out,
+  input  logic                                 scan_en,
+  input  logic                                 test_mode,
+  input  logic                                 req_valid,
+  output logic                                 req_ready,
+  input  logic [1:0]                           req_op,
+  input  logic                                 req_beat,
+  input  logic [TAG_BITS-1:0]                  req_tag,
+  input  logic [ADDR_BITS-1:0]                 req_offset,
+  input  logic [LANES-1:0]                     req_mask,
+  input  logic [LANES*ADDR_BITS-1:0]           req_addr,
+  input  logic [LANES*DATA_BITS-1:0]           req_data,
+  output logic                                 ret_valid,
+  output logic [TAG_BITS-1:0]                  ret_tag,
+  output logic                                 ret_beat,
+  output logic [LANES-1:0]                     ret_mask,
+  output logic [LANES*DATA_BITS-1:0]           ret_data,
+  output logic                                 stage_busy,
+  output logic                                 replay_pass,
+  output logic [1:0]                           xbar_req_g01_group_en,
+  output logic                                 xbar_req_g01_first,
+  output logic [15:0]                          xbar_req_g01_bank_en,
+  output logic [15:0]                          xbar_req_g01_bank_we,
+  output logic [15:0]                          xbar_req_g01_stage_we,
+  output logic [31:0]                          xbar_req_g01_ret_en,
+  output logic                                 xbar_req_g01_ret_stage,
+  output logic [63:0]                          xbar_req_g01_bank_lane,
+  output logic [LANES*ROW_BITS-1:0]            xbar_req_g01_row,
+  output logic [LANES*DATA_BITS-1:0]           xbar_req_g01_data,
+  output logic [LANES*BANK_IN_GROUP_BITS-1:0]  xbar_req_g01_ret_bank,
+  output logic [1:0]                           xbar_req_g23_group_en,
+  output logic                                 xbar_req_g23_first,
+  output logic [15:0]                          xbar_req_g23_bank_en,
+  output logic [15:0]                          xbar_req_g23_bank_we,
+  output logic [15:0]                          xbar_req_g23_stage_we,
+  output logic [31:0]                          xbar_req_g23_ret_en,
+  output logic                                 xbar_req_g23_ret_stage,
+  output logic [63:0]                          xbar_req_g23_bank_lane,
+  output logic [LANES*ROW_BITS-1:0]            xbar_req_g23_row,
+  output logic [LANES*DATA_BITS-1:0]           xbar_req_g23_data,
+  output logic [LANES*BANK_IN_GROUP_BITS-1:0]  xbar_req_g23_ret_bank,
+  input  logic [LANES*DATA_BITS-1:0]           xbar_ret_g01_data,
+  input  logic [LANES*DATA_BITS-1:0]           xbar_ret_g23_data
 );
 
   // scan chains are stitched by the flow
@@ -148,7 +148,7 @@ module lds_lane
   logic [TAG_BITS-1:0]       read_tag;
   logic [LANES-1:0]          read_mask;
   logic [GROUPS*LANES-1:0]   read_ret_en;
-  logic [LANES*3-1:0]        read_ret_bank;
+  logic [LANES*BANK_IN_GROUP_BITS-1:0]        read_ret_bank;
 
   lds_lane_permute u_permute (
     .clk           (clk),
@@ -178,7 +178,7 @@ module lds_lane
   logic [GROUPS*LANES-1:0]           pass_ret_en;
   logic                              pass_ret_stage;
   logic [BANKS*LANE_INDEX_BITS-1:0]  pass_bank_lane;
-  logic [LANES*3-1:0]                pass_ret_bank;
+  logic [LANES*BANK_IN_GROUP_BITS-1:0]                pass_ret_bank;
   logic [1:0]                        side_beat;
   logic [1:0]                        side_write;
   logic [1:0]                        side_return;

@@ -28,11 +28,11 @@ module lds_lane_address
 );
 
   // offset add, modulo 2^14
-  logic [LANES-1:0][DWORD_BITS-1:0] dword;
+  logic [LANES*DWORD_BITS-1:0] dword;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      dword[lane] = e0_dword[DWORD_BITS*lane +: DWORD_BITS] + e0_offset;
+      dword[DWORD_BITS*lane +: DWORD_BITS] = e0_dword[DWORD_BITS*lane +: DWORD_BITS] + e0_offset;
     end
   end
 
@@ -47,8 +47,8 @@ module lds_lane_address
       e1_same_bank <= e0_same_bank;
       e1_same_dword <= e0_same_dword;
       for (int lane = 0; lane < LANES; lane++) begin
-        e1_bank[BANK_INDEX_BITS*lane +: BANK_INDEX_BITS] <= dword[lane][BANK_INDEX_BITS-1:0];
-        e1_row[ROW_BITS*lane +: ROW_BITS] <= dword[lane][DWORD_BITS-1:BANK_INDEX_BITS];
+        e1_bank[BANK_INDEX_BITS*lane +: BANK_INDEX_BITS] <= dword[DWORD_BITS*lane +: BANK_INDEX_BITS];
+        e1_row[ROW_BITS*lane +: ROW_BITS] <= dword[DWORD_BITS*lane+BANK_INDEX_BITS +: ROW_BITS];
       end
     end
   end

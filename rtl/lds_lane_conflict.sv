@@ -6,12 +6,12 @@
 module lds_lane_conflict
   import lds_pkg::*;
 (
-  input  logic [1:0]                  op,
-  input  logic [LANES-1:0]            mask,
-  input  logic [LANES*DWORD_BITS-1:0] dword,
-  output logic [LANE_PAIRS-1:0]       same_bank,
-  output logic [LANE_PAIRS-1:0]       same_dword,
-  output logic                        multi_pass
+  input  logic [1:0]                   op,
+  input  logic [LANES-1:0]             mask,
+  input  logic [LANES*DWORD_BITS-1:0]  dword,
+  output logic [LANE_PAIRS-1:0]        same_bank,
+  output logic [LANE_PAIRS-1:0]        same_dword,
+  output logic                         multi_pass
 );
 
   // pair (low, high) with low < high sits at high * (high - 1) / 2 + low

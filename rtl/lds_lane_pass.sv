@@ -7,48 +7,48 @@
 module lds_lane_pass
   import lds_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              rst_n,
-  input  logic                              accept,
-  input  logic                              e0_valid,
-  input  logic                              e0_permute,
-  input  logic [LANES-1:0]                  e0_mask,
-  input  logic [1:0]                        e1_op,
-  input  logic                              e1_beat,
-  input  logic [TAG_BITS-1:0]               e1_tag,
-  input  logic [LANES-1:0]                  e1_mask,
-  input  logic [LANES*BANK_INDEX_BITS-1:0]  e1_bank,
-  input  logic [LANE_PAIRS-1:0]             e1_same_bank,
-  input  logic [LANE_PAIRS-1:0]             e1_same_dword,
-  input  logic                              read_pass,
-  input  logic                              read_beat,
-  input  logic                              read_pending,
-  input  logic [TAG_BITS-1:0]               read_tag,
-  input  logic [LANES-1:0]                  read_mask,
-  input  logic [GROUPS*LANES-1:0]           read_ret_en,
-  input  logic [LANES*3-1:0]                read_ret_bank,
-  output logic                              e1_valid,
-  output logic                              passes_left,
-  output logic                              stage_busy,
-  output logic                              replay_pass,
-  output logic [GROUPS-1:0]                 pass_group_en,
-  output logic                              pass_first,
-  output logic [BANKS-1:0]                  pass_bank_en,
-  output logic [BANKS-1:0]                  pass_bank_we,
-  output logic [BANKS-1:0]                  pass_stage_we,
-  output logic [GROUPS*LANES-1:0]           pass_ret_en,
-  output logic                              pass_ret_stage,
-  output logic [BANKS*LANE_INDEX_BITS-1:0]  pass_bank_lane,
-  output logic [LANES*3-1:0]                pass_ret_bank,
-  output logic [1:0]                        side_beat,
-  output logic [1:0]                        side_write,
-  output logic [1:0]                        side_return,
-  output logic                              track_valid,
-  output logic                              track_first,
-  output logic                              track_last,
-  output logic                              track_beat,
-  output logic [TAG_BITS-1:0]               track_tag,
-  output logic [LANES-1:0]                  track_mask
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 accept,
+  input  logic                                 e0_valid,
+  input  logic                                 e0_permute,
+  input  logic [LANES-1:0]                     e0_mask,
+  input  logic [1:0]                           e1_op,
+  input  logic                                 e1_beat,
+  input  logic [TAG_BITS-1:0]                  e1_tag,
+  input  logic [LANES-1:0]                     e1_mask,
+  input  logic [LANES*BANK_INDEX_BITS-1:0]     e1_bank,
+  input  logic [LANE_PAIRS-1:0]                e1_same_bank,
+  input  logic [LANE_PAIRS-1:0]                e1_same_dword,
+  input  logic                                 read_pass,
+  input  logic                                 read_beat,
+  input  logic                                 read_pending,
+  input  logic [TAG_BITS-1:0]                  read_tag,
+  input  logic [LANES-1:0]                     read_mask,
+  input  logic [GROUPS*LANES-1:0]              read_ret_en,
+  input  logic [LANES*BANK_IN_GROUP_BITS-1:0]  read_ret_bank,
+  output logic                                 e1_valid,
+  output logic                                 passes_left,
+  output logic                                 stage_busy,
+  output logic                                 replay_pass,
+  output logic [GROUPS-1:0]                    pass_group_en,
+  output logic                                 pass_first,
+  output logic [BANKS-1:0]                     pass_bank_en,
+  output logic [BANKS-1:0]                     pass_bank_we,
+  output logic [BANKS-1:0]                     pass_stage_we,
+  output logic [GROUPS*LANES-1:0]              pass_ret_en,
+  output logic                                 pass_ret_stage,
+  output logic [BANKS*LANE_INDEX_BITS-1:0]     pass_bank_lane,
+  output logic [LANES*BANK_IN_GROUP_BITS-1:0]  pass_ret_bank,
+  output logic [1:0]                           side_beat,
+  output logic [1:0]                           side_write,
+  output logic [1:0]                           side_return,
+  output logic                                 track_valid,
+  output logic                                 track_first,
+  output logic                                 track_last,
+  output logic                                 track_beat,
+  output logic [TAG_BITS-1:0]                  track_tag,
+  output logic [LANES-1:0]                     track_mask
 );
 
   // operation of the held beat
@@ -64,7 +64,7 @@ module lds_lane_pass
   assign backward = e1_valid & (e1_op == OP_PERMUTE_BACKWARD);
   assign permute_beat = e1_valid & e1_op[1];
 
-  // pair matrices by lane, bit other of row lane
+  // pair matrices, one row per lane
   logic [LANES-1:0][LANES-1:0] bank_match;
   logic [LANES-1:0][LANES-1:0] dword_match;
 
@@ -170,7 +170,7 @@ module lds_lane_pass
     for (int group = 0; group < GROUPS; group++) begin
       pass_group_en[group] = permute_pass;
       for (int lane = 0; lane < LANES; lane++) begin
-        pass_group_en[group] |= leader[lane] & (e1_bank[BANK_INDEX_BITS*lane+3 +: 2] == 2'(group));
+        pass_group_en[group] |= leader[lane] & (e1_bank[BANK_INDEX_BITS*lane+BANK_IN_GROUP_BITS +: 2] == 2'(group));
       end
     end
   end
@@ -179,12 +179,12 @@ module lds_lane_pass
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int group = 0; group < GROUPS; group++) begin
-        pass_ret_en[LANES*group+lane] = (load & served[lane] & (e1_bank[BANK_INDEX_BITS*lane+3 +: 2] == 2'(group))) | read_ret_en[LANES*group+lane];
+        pass_ret_en[LANES*group+lane] = (load & served[lane] & (e1_bank[BANK_INDEX_BITS*lane+BANK_IN_GROUP_BITS +: 2] == 2'(group))) | read_ret_en[LANES*group+lane];
       end
       if (read_pass) begin
-        pass_ret_bank[3*lane +: 3] = read_ret_bank[3*lane +: 3];
+        pass_ret_bank[BANK_IN_GROUP_BITS*lane +: BANK_IN_GROUP_BITS] = read_ret_bank[BANK_IN_GROUP_BITS*lane +: BANK_IN_GROUP_BITS];
       end else begin
-        pass_ret_bank[3*lane +: 3] = e1_bank[BANK_INDEX_BITS*lane +: 3];
+        pass_ret_bank[BANK_IN_GROUP_BITS*lane +: BANK_IN_GROUP_BITS] = e1_bank[BANK_INDEX_BITS*lane +: BANK_IN_GROUP_BITS];
       end
     end
   end
@@ -197,7 +197,7 @@ module lds_lane_pass
   always_comb begin
     side_pending = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      side_pending[e1_bank[BANK_INDEX_BITS*lane+4]] |= pending[lane];
+      side_pending[e1_bank[BANK_INDEX_BITS*lane+BANK_INDEX_BITS-1]] |= pending[lane];
     end
   end
 

@@ -6,22 +6,22 @@
 module lds_lane_permute
   import lds_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              clk_stage,
-  input  logic                              rst_n,
-  input  logic                              e1_valid,
-  input  logic [1:0]                        e1_op,
-  input  logic                              e1_beat,
-  input  logic [TAG_BITS-1:0]               e1_tag,
-  input  logic [LANES-1:0]                  e1_mask,
-  input  logic [LANES*BANK_INDEX_BITS-1:0]  e1_bank,
-  output logic                              read_pass,
-  output logic                              read_beat,
-  output logic                              read_pending,
-  output logic [TAG_BITS-1:0]               read_tag,
-  output logic [LANES-1:0]                  read_mask,
-  output logic [GROUPS*LANES-1:0]           read_ret_en,
-  output logic [LANES*3-1:0]                read_ret_bank
+  input  logic                                 clk,
+  input  logic                                 clk_stage,
+  input  logic                                 rst_n,
+  input  logic                                 e1_valid,
+  input  logic [1:0]                           e1_op,
+  input  logic                                 e1_beat,
+  input  logic [TAG_BITS-1:0]                  e1_tag,
+  input  logic [LANES-1:0]                     e1_mask,
+  input  logic [LANES*BANK_INDEX_BITS-1:0]     e1_bank,
+  output logic                                 read_pass,
+  output logic                                 read_beat,
+  output logic                                 read_pending,
+  output logic [TAG_BITS-1:0]                  read_tag,
+  output logic [LANES-1:0]                     read_mask,
+  output logic [GROUPS*LANES-1:0]              read_ret_en,
+  output logic [LANES*BANK_IN_GROUP_BITS-1:0]  read_ret_bank
 );
 
   // read pass sequence
@@ -65,9 +65,9 @@ module lds_lane_permute
 
   // A backward permute reads the register named by the lane's address, a forward
   // permute reads register 16 * beat + lane.
-  logic                                   backward;
-  logic [LANES*BANK_INDEX_BITS-1:0]       beat_bank;
-  logic [LANES-1:0][BANK_INDEX_BITS-1:0]  source;
+  logic                              backward;
+  logic [LANES*BANK_INDEX_BITS-1:0]  beat_bank;
+  logic [LANES*BANK_INDEX_BITS-1:0]  source;
 
   assign backward = e1_op == OP_PERMUTE_BACKWARD;
   assign beat_bank = read_first ? saved_bank : e1_bank;
@@ -75,9 +75,9 @@ module lds_lane_permute
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (backward) begin
-        source[lane] = beat_bank[BANK_INDEX_BITS*lane +: BANK_INDEX_BITS];
+        source[BANK_INDEX_BITS*lane +: BANK_INDEX_BITS] = beat_bank[BANK_INDEX_BITS*lane +: BANK_INDEX_BITS];
       end else begin
-        source[lane] = {read_beat, LANE_INDEX_BITS'(lane)};
+        source[BANK_INDEX_BITS*lane +: BANK_INDEX_BITS] = {read_beat, LANE_INDEX_BITS'(lane)};
       end
     end
   end
@@ -86,9 +86,9 @@ module lds_lane_permute
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int group = 0; group < GROUPS; group++) begin
-        read_ret_en[LANES*group+lane] = read_pass & read_mask[lane] & (source[lane][4:3] == 2'(group));
+        read_ret_en[LANES*group+lane] = read_pass & read_mask[lane] & (source[BANK_INDEX_BITS*lane+BANK_IN_GROUP_BITS +: 2] == 2'(group));
       end
-      read_ret_bank[3*lane +: 3] = source[lane][2:0];
+      read_ret_bank[BANK_IN_GROUP_BITS*lane +: BANK_IN_GROUP_BITS] = source[BANK_INDEX_BITS*lane +: BANK_IN_GROUP_BITS];
     end
   end
 

@@ -1,35 +1,35 @@
 // Request registers (E0) and the ready register of the request link. A beat is taken
-// when req_valid meets req_ready, together with its pair matrices and multi-pass flag.
-// Ready is registered low at the accepting edge of a beat that needs more than one pass
-// or of a permute's second beat, so a later beat never waits behind it. E0 lasts one
-// cycle: the ready rule guarantees that the address stage is free at the next edge.
+// with its pair matrices and multi-pass flag when req_valid meets req_ready. Ready is
+// registered low at the accepting edge of a beat that needs more than one pass, or of a
+// permute's second beat, so that no later beat waits behind it. Because of this rule E0
+// holds a beat for one cycle only.
 
 module lds_lane_request
   import lds_pkg::*;
 (
-  input  logic                           clk,
-  input  logic                           rst_n,
-  input  logic                           req_valid,
-  input  logic [1:0]                     req_op,
-  input  logic                           req_beat,
-  input  logic [TAG_BITS-1:0]            req_tag,
-  input  logic [ADDR_BITS-1:0]           req_offset,
-  input  logic [LANES-1:0]               req_mask,
-  input  logic [LANES*ADDR_BITS-1:0]     req_addr,
-  input  logic [LANES*DATA_BITS-1:0]     req_data,
-  input  logic                           passes_left,
-  output logic                           req_ready,
-  output logic                           accept,
-  output logic                           e0_valid,
-  output logic [1:0]                     e0_op,
-  output logic                           e0_beat,
-  output logic [TAG_BITS-1:0]            e0_tag,
-  output logic [DWORD_BITS-1:0]          e0_offset,
-  output logic [LANES-1:0]               e0_mask,
-  output logic [LANES*DWORD_BITS-1:0]    e0_dword,
-  output logic [LANES*DATA_BITS-1:0]     e0_data,
-  output logic [LANE_PAIRS-1:0]          e0_same_bank,
-  output logic [LANE_PAIRS-1:0]          e0_same_dword
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         req_valid,
+  input  logic [1:0]                   req_op,
+  input  logic                         req_beat,
+  input  logic [TAG_BITS-1:0]          req_tag,
+  input  logic [ADDR_BITS-1:0]         req_offset,
+  input  logic [LANES-1:0]             req_mask,
+  input  logic [LANES*ADDR_BITS-1:0]   req_addr,
+  input  logic [LANES*DATA_BITS-1:0]   req_data,
+  input  logic                         passes_left,
+  output logic                         req_ready,
+  output logic                         accept,
+  output logic                         e0_valid,
+  output logic [1:0]                   e0_op,
+  output logic                         e0_beat,
+  output logic [TAG_BITS-1:0]          e0_tag,
+  output logic [DWORD_BITS-1:0]        e0_offset,
+  output logic [LANES-1:0]             e0_mask,
+  output logic [LANES*DWORD_BITS-1:0]  e0_dword,
+  output logic [LANES*DATA_BITS-1:0]   e0_data,
+  output logic [LANE_PAIRS-1:0]        e0_same_bank,
+  output logic [LANE_PAIRS-1:0]        e0_same_dword
 );
 
   // port compares

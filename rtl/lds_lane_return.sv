@@ -35,7 +35,7 @@ module lds_lane_return
     logic [LANES-1:0]    mask;
   } track_t;
 
-  track_t          track_in;
+  track_t              track_in;
   track_t [STAGES-1:0] track;
 
   always_comb begin
@@ -64,7 +64,8 @@ module lds_lane_return
   logic [LANES*DATA_BITS-1:0]      combined;
   logic [LANES*DATA_BITS-1:0]      merged;
   logic [LANES*DATA_BITS-1:0]      merge_data;
-  logic [LANES-1:0][DATA_BITS-1:0] lane_data;
+  logic [LANES-1:0]                lane_keep;
+  logic [LANES*DATA_BITS-1:0]      lane_data;
 
   assign arriving = track[STAGES-1];
   assign returning = arriving.valid & arriving.last;
@@ -77,9 +78,11 @@ module lds_lane_return
     end
   end
 
+  assign lane_keep = arriving.mask & {LANES{returning}};
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_data[lane] = merged[DATA_BITS*lane +: DATA_BITS] & {DATA_BITS{returning & arriving.mask[lane]}};
+      lane_data[DATA_BITS*lane +: DATA_BITS] = merged[DATA_BITS*lane +: DATA_BITS] & {DATA_BITS{lane_keep[lane]}};
     end
   end
 
