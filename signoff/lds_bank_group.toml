@@ -15,6 +15,23 @@ sdc = ["flow/constraints/lds_bank_group.sdc"]
 name = "shift"
 sdc = ["flow/constraints/lds_bank_group.sdc"]
 
+# partition port budgets, derived in the specification (Timing budgets)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["model/fakeram7_256x32.sv"]

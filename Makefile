@@ -1,0 +1,63 @@
+# LDS build and checks, from the project's root
+
+LEVELS = lds_bank_group lds_lane lds_top
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+PYTHON ?= python3
+
+include flow/flow.mk
+
+.PHONY: ci bench mutants early cases model docs clean
+
+# What CI runs on every landing
+ci: bench mutants place-bank-group check-floorplan early
+
+bench:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench \
+	    --out build/signoff/$$level.bench || exit 1; \
+	done
+
+mutants:
+	$(SIGNOFF) run signoff/lds_top.toml --only mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/lds_top.mutants
+
+# Test cases come from the reference model.
+cases:
+	$(PYTHON) ref/lds_cases.py --out tests/cases
+
+model:
+	$(MAKE) -C formal/murphi
+
+# index.rst holds a Sphinx toctree, which plain docutils can't read.
+docs:
+	mkdir -p build/doc
+	for page in $(filter-out doc/index.rst,$(wildcard doc/*.rst)); do \
+	  $(PYTHON) -m docutils --halt=warning $$page build/doc/$$(basename $$page .rst).html || exit 1; \
+	done
+
+clean:
+	rm -rf build/*
+
+# A netlist of the top with the partitions as black boxes, for 'signoff --early' where
+# the partitions' views are not built
+TOP_EARLY_FILES = $(addprefix $(CURDIR)/rtl/, lds_pkg.sv lds_sync.sv lds_clock_gate.sv lds_sram.sv \
+  lds_bank.sv lds_return_select.sv lds_bank_group.sv lds_lane_request.sv lds_lane_conflict.sv \
+  lds_lane_address.sv lds_lane_pass.sv lds_lane_permute.sv lds_lane_broadcast.sv \
+  lds_lane_return.sv lds_lane.sv lds_clock_control.sv lds_request_pipe.sv lds_return_pipe.sv \
+  lds_event_counters.sv lds_ring_node.sv lds_top.sv)
+
+.PHONY: synth-top-early
+synth-top-early:
+	$(call orfs,lds_top) WORK_HOME=$(CURDIR)/build/lds_top_early BLOCKS= \
+	  VERILOG_FILES='$(TOP_EARLY_FILES)' SYNTH_BLACKBOXES='lds_lane lds_bank_group' \
+	  ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib' \
+	  $(CURDIR)/build/lds_top_early/results/asap7/lds_top/base/1_2_yosys.v
+
+# The floorplan check must fail on a placed database held to a wrong target.
+.PHONY: check-bank-group-bad
+check-bank-group-bad:
+	if $(MAKE) --no-print-directory -f flow/flow.mk check-bank-group TARGET_UTILIZATION=80 \
+	  > build/check_bank_group_bad.log 2>&1; then \
+	  echo "the floorplan check passed a utilization target of 80%"; exit 1; fi
+	grep "utilization" build/check_bank_group_bad.log

@@ -1,0 +1,123 @@
+# Chains by location after global placement. Only the chains whose scan_out the RTL ties
+# low are the level's own (the others pass through to a partition). Each clock domain gets
+# its own chains, from SCAN_DOMAINS ("clock_port first last" for each) or, on a level with
+# one clock, all of them. A domain's scan flops are shared out in strips from west to
+# east, and a chain runs north up the west half of its strip and back south down the
+# east half, so that it starts and ends near the south edge. SDFH has QN only, so every
+# chain inverts at each flop.
+set block [ord::get_db_block]
+
+proc tied_low {net} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string match TIELO* [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 1
+}
+
+# Clock port of a flop, back through buffers and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set next "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Open chains and domains
+set open {}
+for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chain} {
+  if {[tied_low [[$block findBTerm "scan_out\[$chain\]"] getNet]]} {
+    lappend open $chain
+  }
+}
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH*_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend flops [clock_root [[$inst findITerm CLK] getNet]] [list $x $y $inst]
+  }
+}
+if {[info exists ::env(SCAN_DOMAINS)] && $::env(SCAN_DOMAINS) ne ""} {
+  set domains $::env(SCAN_DOMAINS)
+} elseif {[dict size $flops] == 1 && [llength $open] > 0} {
+  set domains [list [lindex [dict keys $flops] 0] [lindex $open 0] [lindex $open end]]
+} else {
+  error "Scan stitch: [dict size $flops] clock domains ([dict keys $flops]) and [llength $open] open chains"
+}
+
+foreach {root first last} $domains {
+  if {![dict exists $flops $root]} {
+    error "Scan stitch: no scan flops on $root"
+  }
+  set domain_flops [lsort -integer -index 0 [dict get $flops $root]]
+  set chains [expr {$last - $first + 1}]
+  set share [expr {double([llength $domain_flops]) / $chains}]
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    if {$chain ni $open} {
+      error "Scan stitch: scan_out\[$chain\] is driven in the RTL"
+    }
+    set k [expr {$chain - $first}]
+    set strip [lrange $domain_flops [expr {round($k * $share)}] [expr {round(($k + 1) * $share) - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set order [concat \
+      [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
+
+    # scan_in to the first flop, each QN to the next SI
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$scan_in getName]]
+      $scan_in connect $net
+    }
+    foreach flop $order {
+      set inst [lindex $flop 2]
+      [$inst findITerm SI] connect $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        $output connect $net
+      }
+    }
+
+    # last QN to scan_out, in place of the tie
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    if {$tied ne "NULL"} {
+      $scan_out disconnect
+      set loads [$tied getITerms]
+      if {[llength $loads] == 1 && [llength [$tied getBTerms]] == 0
+          && [string match TIELO* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [[lindex $loads 0] getInst]
+        odb::dbNet_destroy $tied
+      }
+    }
+    $scan_out connect $net
+    puts "Scan stitch: chain $chain on $root has [llength $order] flops"
+  }
+}

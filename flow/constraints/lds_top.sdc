@@ -1,0 +1,115 @@
+# Units are ps and fF (ASAP7 Liberty).
+#
+# Mode comes from sign-off (SIGNOFF_MODE = func or shift). The flow reads this file with
+# no mode set: it then gets the functional clocks with scan_en and test_mode left free,
+# so that the scan paths get hold repair alongside the functional ones.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# clk and ring_clk
+if {$mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name clk -period 1000 [get_ports clk]
+}
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Test pins are static in each sign-off mode: shift opens every clock gate and selects the
+# chains, func closes both.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Boundary electrical
+set request_inputs [get_ports {req_valid req_op* req_beat req_tag* req_offset* req_mask* req_addr* req_data*}]
+set return_outputs [get_ports {ret_valid ret_tag* ret_beat ret_mask* ret_data*}]
+set ring_inputs [get_ports ring_in_*]
+set ring_outputs [get_ports ring_out_*]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [get_ports req_ready]
+set_load 10 $return_outputs
+set_load 5 $ring_outputs
+set_load 5 [get_ports scan_out*]
+
+# Port budgets, the specification's, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# request link
+set_input_delay {*}$core_outside -max 450 $request_inputs
+set_input_delay {*}$core_outside -min 0 $request_inputs
+set_output_delay {*}$core_outside -max 450 [get_ports req_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports req_ready]
+
+# return link
+set_output_delay {*}$core_outside -max 500 $return_outputs
+set_output_delay {*}$core_outside -min 0 $return_outputs
+
+# ring
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# scan
+#
+# The shift budget is the specification's. In func the scan pins, which sit with the
+# request and return pins on the south edge, take those links' budgets, since SI keeps a
+# setup check there whatever scan_en holds.
+if {$mode eq "shift"} {
+  set scan_input 4000
+  set scan_output 4000
+} else {
+  set scan_input 450
+  set scan_output 500
+}
+set_input_delay {*}$core_outside -max $scan_input [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max $scan_output [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
+# Test pins in the flow
+#
+# scan_en and test_mode change only in shift, where the period is 10 ns, and are constant
+# in func. The flow, which leaves them free, holds their paths to the shift period.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_outside -max 450 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+  set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
+  set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
+}
+
+# Asynchronous resets
+#
+# rst_n and ring_rst_n assert the synchronizers' flops directly. They are bounded to 1 ns
+# from the pin, which keeps the release within a cycle of the pin, and have no hold check
+# because the synchronizer takes the release two edges later.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Clock crossings
+#
+# The counter snapshot crosses with a toggle handshake: the request and acknowledge
+# toggles land in two-flop synchronizers, and the holding registers stay still from the
+# request until the acknowledge returns, so the shadows capture settled data. The
+# force-on bit lands in a synchronizer too. Each direction is bounded to one core period
+# so that the handshake's latency stays as designed, and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,50 @@
+# Two rows of eight SRAMs fill the core above the interface band, flush with the west,
+# east and north edges. Pins are on one long edge, so the columns pair up face to face
+# (west column mirrored) around four pockets. Pocket p serves banks 2p and 2p+1, each
+# bank one column with its low SRAM in the south row, nearer the band. Read data leaves
+# from the south end of each SRAM's pin edge, so the low SRAMs' reads are the shortest.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# SRAMs by bank
+set srams {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_bank([0-9]+)\.u_sram_(lo|hi)\.u_ram$} [$inst getName] -> bank half]} {
+    dict set srams $bank $half $inst
+  }
+}
+if {[dict size $srams] != 8} {
+  error "Macro placement: found [dict size $srams] banks with SRAMs, expected 8"
+}
+
+set master [[dict get $srams 0 lo] getMaster]
+set width [expr {[$master getWidth] / double($dbu)}]
+set height [expr {[$master getHeight] / double($dbu)}]
+set pocket [expr {($core_right - $core_left - 8 * $width) / 4}]
+set pair_pitch [expr {2 * $width + $pocket}]
+puts [format "Macro placement: SRAM %.3f x %.3f um, pocket %.3f um" $width $height $pocket]
+
+# Rows step down from the core's top edge to the M4 track pitch, so that the SRAMs' pins
+# land on tracks and the north row stays inside the core.
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_step [expr {[lindex [$tracks getGridPatternY 0] 2] / double($dbu)}]
+set north_y [expr {floor(($core_top - $height) / $track_step + 1e-6) * $track_step}]
+set south_y [expr {$north_y - $height}]
+
+# Columns and rows
+dict for {bank halves} $srams {
+  set pair [expr {$bank / 2}]
+  set east [expr {$bank % 2}]
+  set x [expr {$core_left + $pair * $pair_pitch + $east * ($width + $pocket)}]
+  set orientation [expr {$east ? "R0" : "MY"}]
+  dict for {half inst} $halves {
+    set y [expr {$half eq "lo" ? $south_y : $north_y}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  }
+}
+puts [format "Macro placement: rows at %.3f and %.3f um, band %.3f um" \
+  $south_y $north_y [expr {$south_y - [$core yMin] / double($dbu)}]]

@@ -1,0 +1,41 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+LEVEL_DIR := $(PROJECT_DIR)/flow/lds_lane
+
+export DESIGN_NAME = lds_lane
+export DESIGN_NICKNAME = lds_lane
+
+# Design
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+  lds_pkg.sv lds_lane_request.sv lds_lane_address.sv lds_lane_conflict.sv \
+  lds_lane_permute.sv lds_lane_pass.sv lds_lane_broadcast.sv lds_lane_return.sv lds_lane.sv)
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/lds_lane.sdc
+
+# Floorplan
+#
+# The strip is 31 um tall and 209.952 um wide, the width of the top's rows (3,888
+# sites), so that the top's macro placer finds it inside the core. Rows stop short of
+# the north and south edges by 0.54 um, so that pin stubs and the ends of the supply
+# straps stay apart, which leaves 111 rows of 208.224 um.
+export DIE_AREA = 0 0 209.952 31
+export CORE_AREA = 0.864 0.54 209.088 30.51
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Scan chains by clock port, in proportion to the flops on each (2,427 on clk and 2,643
+# on clk_stage at the first synthesis), so that no chain mixes the ungated clock with
+# the one behind the top's staging gate.
+export SCAN_DOMAINS = clk 0 14 clk_stage 15 31
+
+# Targets for the floorplan check
+export TARGET_UTILIZATION = 50
+export TARGET_SLVT_PCT = 28
+export TARGET_PIN_EDGE = N S
+export TARGET_PIN_LAYERS = M3 M5
+export TARGET_SUPPLY_LAYER = M6
+export TARGET_TOP_LAYER = M6
+export TARGET_CHAIN_LENGTH = 256

@@ -1,0 +1,61 @@
+# Lane partition targets, included from flow/flow.mk
+
+LANE_REPORTS = $(PROJECT_DIR)/build/lds_lane/reports/asap7/lds_lane/base
+lane_orfs = $(call orfs,lds_lane) NUM_CORES=4
+
+.PHONY: synth-lane floorplan-lane place-lane repair-lane cts-lane route-lane pins-lane utilization-lane
+.PHONY: check-lane image-lane
+.PHONY: abstract-lane clean-lane
+
+synth-lane:
+	$(lane_orfs) synth
+
+floorplan-lane:
+	$(lane_orfs) floorplan
+
+place-lane:
+	$(lane_orfs) place
+
+# Setup repair on the placed strip, the flow's optional step after detailed placement
+repair-lane:
+	$(lane_orfs) place_repair_timing
+
+# The strip's clock tree, for views whose clock insertion the top can balance against
+cts-lane:
+	$(lane_orfs) cts
+
+# Global routing, for congestion at the pins
+route-lane:
+	$(lane_orfs) grt
+
+pins-lane:
+	$(lane_orfs) PIN_DENSITY_DB=3_place.odb PIN_DENSITY_REPORT=$(LANE_REPORTS)/pin_density.txt \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/lds_lane/pin_density.tcl RUN_LOG_NAME_STEM=pin_density run
+
+utilization-lane:
+	$(lane_orfs) run RUN_LOG_NAME_STEM=utilization \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/utilization.tcl \
+	  PLACED_ODB=$(or $(PLACED_ODB),$(call results,lds_lane)/3_place.odb)
+
+check-lane:
+	$(lane_orfs) run RUN_LOG_NAME_STEM=check_floorplan \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/check_floorplan.tcl \
+	  PLACED_ODB=$(or $(PLACED_ODB),$(call results,lds_lane)/3_place.odb)
+
+image-lane:
+	$(lane_orfs) run RUN_LOG_NAME_STEM=image RUN_SCRIPT=$(PROJECT_DIR)/flow/common/save_image.tcl \
+	  PLACED_ODB=$(or $(PLACED_ODB),$(call results,lds_lane)/3_place.odb) \
+	  IMAGE=$(PROJECT_DIR)/build/lds_lane/lds_lane_placed.png
+
+# The top reads the placed and repaired strip through one LEF and a Liberty view per
+# corner. Each view is written in a session of its own, since with both corners loaded
+# the fast view gets the slow corner's clock-to-output.
+lane_abstract = $(lane_orfs) ABSTRACT_SOURCE=3_6_place_repair_timing do-generate_abstract
+
+abstract-lane:
+	$(lane_abstract) CORNERS=slow
+	$(lane_abstract) CORNERS=fast
+	$(lane_abstract) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES)'
+
+clean-lane:
+	rm -rf $(PROJECT_DIR)/build/lds_lane

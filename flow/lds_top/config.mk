@@ -1,0 +1,51 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+LEVEL_DIR := $(PROJECT_DIR)/flow/lds_top
+
+export DESIGN_NAME = lds_top
+export DESIGN_NICKNAME = lds_top
+
+# Design
+#
+# The partitions are hardened blocks. Synthesis sees them as cells of their Liberty
+# views, which top.mk copies to where the flow's BLOCKS list looks for them.
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+  lds_pkg.sv lds_sync.sv lds_clock_gate.sv lds_clock_control.sv lds_request_pipe.sv \
+  lds_return_pipe.sv lds_event_counters.sv lds_ring_node.sv lds_top.sv)
+export SDC_FILE = $(PROJECT_DIR)/flow/constraints/lds_top.sdc
+export BLOCKS = lds_bank_group lds_lane
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
+
+# Floorplan
+#
+# 210 x 273 um, 1.3 : 1. The core spans the die's width, which the lane strip fills, and
+# starts one row up, since a rail on the die's edge would lose its vias. Rows remain in
+# the port band, the two channels and the gaps between the bank groups.
+export DIE_AREA = 0 0 210 273
+export CORE_AREA = 0 0.27 210 273
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/partitions.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.27
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+#
+# Timing-driven placement rebuffers nets as it goes and stops (RSZ-2008) on a port net
+# whose wire runs over the partitions, where no buffer can stand. The top's own logic is
+# registers on both sides of each channel, so wirelength alone places it.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/placement.tcl
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/remove_buffers.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/port_buffers.tcl
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+
+# Scan chains of the top's own flops: 64 to 85 on clk, 86 and 87 on ring_clk
+export SCAN_DOMAINS = clk 64 85 ring_clk 86 87
+
+# The platform gives M8 and M9 no resistance, which stops the final report's drop
+# analysis.
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl

@@ -1,0 +1,133 @@
+# Top placement: root gates and channel fences
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc partition_box {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 741 "Partition $name is missing."
+  }
+  return [$inst getBBox]
+}
+
+# Root gates
+#
+# The five root gates sit side by side at the middle of the channel south of the lane
+# strip, where the clock trunk from the south edge ends. They are fixed before placement,
+# so that their enable registers, which the placer pulls towards them, sit beside them.
+set gates {}
+foreach name {u_gate_group0 u_gate_group1 u_gate_group2 u_gate_group3 u_gate_stage} {
+  set inst [$block findInst $name.u_icg]
+  if {$inst eq "NULL"} {
+    utl::error FLW 742 "Root gate $name.u_icg is missing."
+  }
+  lappend gates $inst
+}
+set middle_y [expr {[[partition_box u_lane] yMin] - 6 * $dbu}]
+set row_found 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMin] <= $middle_y && [$row_box yMax] > $middle_y} {
+    set row_found 1
+    break
+  }
+}
+if {!$row_found} {
+  utl::error FLW 743 "No row at the middle of the south channel."
+}
+set site_width [[$row getSite] getWidth]
+set total 0
+foreach inst $gates {
+  incr total [expr {[[$inst getMaster] getWidth] + $site_width}]
+}
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set x [expr {(($die_middle - $total / 2) / $site_width) * $site_width}]
+foreach inst $gates {
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  utl::info FLW 744 [format "%s at %.3f %.3f" [$inst getName] [expr {double($x) / $dbu}] \
+    [expr {double([$row_box yMin]) / $dbu}]]
+  incr x [expr {[[$inst getMaster] getWidth] + $site_width}]
+}
+
+# Channel fences
+#
+# Each channel holds the request registers (E3) of the two groups beside it and the
+# return register (E7) of that side, with the logic that only feeds them. Left to
+# wirelength, the placer spilled a few hundred of them into the port band and the gaps
+# between the groups, from where their nets had to cross a group sideways, which no
+# layer allows, and global routing overflowed.
+proc feeds_only {inst members} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[llength [[$iterm getNet] getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load ne $iterm && ![dict exists $members [[$load getInst] getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc fence {name box prefixes} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    foreach prefix $prefixes {
+      if {[string match $prefix.* [$inst getName]] && ![$inst isFixed]} {
+        dict set members [$inst getName] $inst
+      }
+    }
+  }
+
+  # two levels of fan-in, clock gates included, that drive nothing else
+  for {set level 0} {$level < 2} {incr level} {
+    foreach inst [dict values $members] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set other [$driver getInst]
+        if {[dict exists $members [$other getName]] || [[$other getMaster] isBlock]
+            || [$other isFixed]} {
+          continue
+        }
+        if {[feeds_only $other $members]} {
+          dict set members [$other getName] $other
+        }
+      }
+    }
+  }
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict values $members] {
+    $group addInst $inst
+  }
+  utl::info FLW 745 "[dict size $members] cells fenced in $name."
+}
+
+# The fences span the channels from partition to partition. Rows stop at the
+# partitions' halos, so no cell lands against a partition's edge.
+set core [$block getCoreArea]
+set lane_box [partition_box u_lane]
+fence north_channel [list [$core xMin] [$lane_box yMax] [$core xMax] \
+  [[partition_box u_bank_group0] yMin]] \
+  {u_request_pipe0 u_request_pipe1 u_return_pipe_g01}
+fence south_channel [list [$core xMin] [[partition_box u_bank_group2] yMax] [$core xMax] \
+  [$lane_box yMin]] \
+  {u_request_pipe2 u_request_pipe3 u_return_pipe_g23 u_clock_control}

@@ -1,0 +1,45 @@
+# Top targets, included from flow/flow.mk
+
+TOP_RESULTS = $(PROJECT_DIR)/build/lds_top/results/asap7
+top_orfs = $(call orfs,lds_top) NUM_CORES=4
+
+# Each partition's placed views, one LEF and a Liberty file per corner
+LANE_VIEWS ?= $(PROJECT_DIR)/build/lds_lane/results/asap7/lds_lane/base
+BANK_GROUP_VIEWS ?= $(PROJECT_DIR)/build/lds_bank_group/results/asap7/lds_bank_group/base
+
+.PHONY: views-top synth-top floorplan-top place-top repair-top route-top pins-top clean-top
+
+# The flow looks for a block's views under the top's own results, as if it had built the
+# block itself. Copies keep the partition's time stamps, so that the top is rebuilt only
+# when a view changes.
+views-top:
+	mkdir -p $(TOP_RESULTS)/lds_top_lds_lane/base $(TOP_RESULTS)/lds_top_lds_bank_group/base
+	for view in .lef _typ.lib _slow.lib _fast.lib; do \
+	  cp -p $(LANE_VIEWS)/lds_lane$$view $(TOP_RESULTS)/lds_top_lds_lane/base/ || exit 1; \
+	  cp -p $(BANK_GROUP_VIEWS)/lds_bank_group$$view $(TOP_RESULTS)/lds_top_lds_bank_group/base/ || exit 1; \
+	done
+
+synth-top: views-top
+	$(top_orfs) synth
+
+floorplan-top: views-top
+	$(top_orfs) floorplan
+
+place-top: views-top
+	$(top_orfs) place
+
+# Setup repair on the placed top, the flow's optional step after detailed placement
+repair-top: views-top
+	$(top_orfs) place_repair_timing
+
+# Global routing follows the clock tree, as in the flow.
+route-top: views-top
+	$(top_orfs) grt
+
+pins-top:
+	$(top_orfs) PIN_DENSITY_DB=3_place.odb \
+	  PIN_DENSITY_REPORT=$(PROJECT_DIR)/build/lds_top/reports/asap7/lds_top/base/pin_density.txt \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/lds_lane/pin_density.tcl RUN_LOG_NAME_STEM=pin_density run
+
+clean-top:
+	rm -rf $(PROJECT_DIR)/build/lds_top
