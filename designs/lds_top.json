@@ -66,7 +66,9 @@
  "spec": "doc/specification.rst",
  "model": "ref/lds_ref.py",
  "macros": [
-  "fakeram7_256x32"
+  "fakeram7_256x32",
+  "lds_bank_group",
+  "lds_lane"
  ],
  "platform": "asap7",
  "flow": {

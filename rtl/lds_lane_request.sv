@@ -44,6 +44,11 @@ module lds_lane_request
     end
   end
 
+  // The compares are synthesized apart from the rest of the partition. Synthesis sees
+  // the port at time zero, so inside the whole partition it traded the flag for area
+  // into long OR4 and AO33 chains. On its own the flag is the module's longest path
+  // and is mapped for delay.
+  (* keep_hierarchy *)
   lds_lane_conflict u_conflict (
     .op         (req_op),
     .mask       (req_mask),
@@ -55,14 +60,17 @@ module lds_lane_request
 
   // handshake
   logic second_permute;
-  logic ready_drop;
   logic e0_multi_pass;
   logic e0_second_permute;
 
   assign accept = req_valid & req_ready;
   assign second_permute = req_op[1] & req_beat;
-  assign ready_drop = accept & (multi_pass | second_permute);
   assign e0_second_permute = e0_valid & e0_op[1] & e0_beat;
+
+  // ready terms other than the flag
+  logic ready_hold;
+
+  assign ready_hold = ~(accept & second_permute) & ~e0_multi_pass & ~e0_second_permute & ~passes_left;
 
   // Ready stays low while E0 holds a beat that dropped it and while the address stage
   // has passes left, then rises at the edge that issues the last pass.
@@ -72,7 +80,7 @@ module lds_lane_request
       e0_valid <= 1'b0;
       e0_multi_pass <= 1'b0;
     end else begin
-      req_ready <= ~ready_drop & ~e0_multi_pass & ~e0_second_permute & ~passes_left;
+      req_ready <= ready_hold & ~(accept & multi_pass);
       e0_valid <= accept;
       e0_multi_pass <= accept & multi_pass;
     end

@@ -1,5 +1,6 @@
-# Holds a placed database (PLACED_ODB) and the flow's settings to the level's floorplan and
-# scan targets, which its config.mk gives as TARGET_* variables.
+# Floorplan and scan check of a placed database against the level's targets
+
+# Inputs: PLACED_ODB, the flow's settings and the TARGET_* variables of config.mk
 foreach name {PLACED_ODB TARGET_UTILIZATION TARGET_PIN_EDGE TARGET_PIN_LAYERS
     TARGET_SUPPLY_LAYER TARGET_TOP_LAYER TARGET_CHAIN_LENGTH TARGET_SLVT_PCT
     MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {

@@ -1,5 +1,4 @@
-# The flow stops here on a name in the constraints that matches nothing, an unconstrained
-# endpoint, an illegal macro or an open supply, so that CI fails at placement.
+# Checks that stop the flow at placement, for CI
 set block [ord::get_db_block]
 set failures {}
 

@@ -1,11 +1,11 @@
-# Boxes of a placed database (PLACED_ODB) for layout_image.py, into IMAGE_BOXES: one line
-# per macro, cell and pin, with its kind and corners in um.
+# Boxes of a placed database for layout_image.py
 if {![info exists ::env(PLACED_ODB)] || ![file readable $::env(PLACED_ODB)]} {
   error "Layout image: no placed database in PLACED_ODB"
 }
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+# One line per macro, cell and pin: kind and corners in um
 set out [open $::env(IMAGE_BOXES) w]
 
 proc box_line {kind box dbu} {

@@ -1,10 +1,4 @@
-# Chains by location after global placement. Only the chains whose scan_out the RTL ties
-# low are the level's own (the others pass through to a partition). Each clock domain gets
-# its own chains, from SCAN_DOMAINS ("clock_port first last" for each) or, on a level with
-# one clock, all of them. A domain's scan flops are shared out in strips from west to
-# east, and a chain runs north up the west half of its strip and back south down the
-# east half, so that it starts and ends near the south edge. SDFH has QN only, so every
-# chain inverts at each flop.
+# Scan chains by location, after global placement
 set block [ord::get_db_block]
 
 proc tied_low {net} {
@@ -48,6 +42,10 @@ proc clock_root {net} {
 }
 
 # Open chains and domains
+#
+# Only the chains whose scan_out the RTL ties low are the level's own, the others pass
+# through to a partition. Each clock domain gets its own chains, from SCAN_DOMAINS
+# ("clock_port first last" for each) or, on a level with one clock, all of them.
 set open {}
 for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chain} {
   if {[tied_low [[$block findBTerm "scan_out\[$chain\]"] getNet]]} {
@@ -73,6 +71,9 @@ foreach {root first last} $domains {
   if {![dict exists $flops $root]} {
     error "Scan stitch: no scan flops on $root"
   }
+  # Strips from west to east, each chain north up the west half of its strip and back
+  # south down the east half, so that it starts and ends near the south edge. SDFH has
+  # QN only, so a chain inverts at every flop.
   set domain_flops [lsort -integer -index 0 [dict get $flops $root]]
   set chains [expr {$last - $first + 1}]
   set share [expr {double([llength $domain_flops]) / $chains}]

@@ -1,12 +1,14 @@
-# ASAP7's only scan flop, SDFH, has a pin set of its own, so swapMaster refuses it: each
-# DFFHQN is rebuilt as the SDFH of the same drive and Vt under the same name. SI stays
-# open until the chains are stitched by location after global placement.
+# Scan flops and test enables, after floorplan
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set test_mode [[$block findBTerm test_mode] getNet]
 
 # Flops
+#
+# ASAP7's only scan flop, SDFH, has pins of its own, so swapMaster refuses it. Each DFFHQN
+# is rebuilt as the SDFH of the same drive and Vt under the same name. SI stays open
+# until the chains are stitched after global placement.
 set swapped 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]} {

@@ -1,5 +1,4 @@
-# Utilization as the plan defines it: standard-cell area with taps and without fill, over
-# the core area less the macros' area, on the placed database (PLACED_ODB).
+# Utilization of a placed database (PLACED_ODB)
 if {![info exists ::env(PLACED_ODB)] || ![file readable $::env(PLACED_ODB)]} {
   error "Utilization: no placed database in PLACED_ODB"
 }
@@ -9,6 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
+# Standard cells with taps and without fill, over the core less the macros
 set cell_area 0.0
 set macro_area 0.0
 set unplaced 0

@@ -1,6 +1,8 @@
-# Units are ps and fF (ASAP7 Liberty).
+# Units: ps and fF
+
+# Mode
 #
-# Mode comes from sign-off (SIGNOFF_MODE = func or shift). The flow reads this file with
+# The mode comes from sign-off (SIGNOFF_MODE = func or shift). The flow reads this file with
 # no mode set: it then gets the functional clocks with scan_en and test_mode left free,
 # so that the scan paths get hold repair alongside the functional ones.
 set mode flow

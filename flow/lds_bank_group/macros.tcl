@@ -1,8 +1,4 @@
-# Two rows of eight SRAMs fill the core above the interface band, flush with the west,
-# east and north edges. Pins are on one long edge, so the columns pair up face to face
-# (west column mirrored) around four pockets. Pocket p serves banks 2p and 2p+1, each
-# bank one column with its low SRAM in the south row, nearer the band. Read data leaves
-# from the south end of each SRAM's pin edge, so the low SRAMs' reads are the shortest.
+# SRAM placement above the interface band
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,6 +32,11 @@ set north_y [expr {floor(($core_top - $height) / $track_step + 1e-6) * $track_st
 set south_y [expr {$north_y - $height}]
 
 # Columns and rows
+#
+# The SRAM's pins are all on one long edge, so the columns pair up face to face, the west
+# one mirrored, around four pockets, and the outer columns sit flush with the core's west
+# and east edges. Bank b takes column b, its low SRAM in the south row. Read data leaves
+# from the south end of the pin edge, so the low SRAMs' reads are the shortest.
 dict for {bank halves} $srams {
   set pair [expr {$bank / 2}]
   set east [expr {$bank % 2}]

@@ -1,9 +1,4 @@
-# Every signal pin sits on the south edge, which faces the lane partition (the top flips
-# groups 2 and 3). The vertical layers M3 and M5 carry them, on every second track,
-# clear of any supply shape at the edge, so this runs after the grid is built.
-# Lanes run west to east: lane i's request fields go on M3 and its return data on M5 in
-# the same sixteenth of the edge. Each bank's controls sit below its pocket, and the
-# clock, reset and test pins at the middle.
+# Signal pins on the south edge, which faces the lane partition
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -31,6 +26,9 @@ proc lane_fields {lane left width fields} {
 }
 
 # request and return lanes
+#
+# Lanes run west to east. Lane i's request fields go on M3 and its return data on M5, in
+# the same sixteenth of the edge.
 set wanted_M3 {}
 set wanted_M5 {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
@@ -73,6 +71,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # Supply shapes within a pin's length of the edge, widened by spacing and half a pin
+#
+# Pins go on every second track of M3 and M5 and must miss the grid's shapes at the edge,
+# so this runs after the grid is built.
 set pin_length 0.2
 set straps {M3 {} M5 {}}
 foreach net [$block getNets] {

@@ -1,3 +1,5 @@
+# Taps and endcaps
+#
 # Rows stop 1 um short of an SRAM's sides, where its pins need room to escape on M4, and
 # 2 rows short of its south edge, which has no pins.
 set tap_master $::env(TAP_CELL_NAME)
