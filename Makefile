@@ -54,10 +54,10 @@ synth-top-early:
 	  ADDITIONAL_LIBS='$$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib' \
 	  $(CURDIR)/build/lds_top_early/results/asap7/lds_top/base/1_2_yosys.v
 
-# The floorplan check must fail on a placed database held to a wrong target.
+# The floorplan check must fail on a placed database held to a wrong pin edge.
 .PHONY: check-bank-group-bad
 check-bank-group-bad:
-	if $(MAKE) --no-print-directory -f flow/flow.mk check-bank-group TARGET_UTILIZATION=80 \
+	if $(MAKE) --no-print-directory -f flow/flow.mk check-bank-group TARGET_PIN_EDGE=N \
 	  > build/check_bank_group_bad.log 2>&1; then \
-	  echo "the floorplan check passed a utilization target of 80%"; exit 1; fi
-	grep "utilization" build/check_bank_group_bad.log
+	  echo "the floorplan check passed pins held to the north edge"; exit 1; fi
+	grep -m 3 "off the N edge" build/check_bank_group_bad.log

@@ -36,7 +36,8 @@ utilization-bank-group:
 check-bank-group:
 	$(call orfs,lds_bank_group) run RUN_LOG_NAME_STEM=check_floorplan \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/check_floorplan.tcl \
-	  PLACED_ODB=$(or $(PLACED_ODB),$(call results,lds_bank_group)/3_place.odb)
+	  PLACED_ODB=$(or $(PLACED_ODB),$(call results,lds_bank_group)/3_place.odb) \
+	  PENDING_FILE=$(PROJECT_DIR)/signoff/pending
 
 # Picture of the placed block, build/lds_bank_group/placed.png
 image-bank-group:

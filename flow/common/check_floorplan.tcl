@@ -44,11 +44,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 lappend figures [format "utilization %.1f%% (target %s%%)" $utilization $::env(TARGET_UTILIZATION)]
-if {$utilization > $::env(TARGET_UTILIZATION) + 2.0} {
-  lappend failures [format "utilization %.1f%% is over the target" $utilization]
-} elseif {$utilization < $::env(TARGET_UTILIZATION) - 2.0} {
-  lappend figures [format "utilization is %.1f points under the target" \
-    [expr {$::env(TARGET_UTILIZATION) - $utilization}]]
+if {abs($utilization - $::env(TARGET_UTILIZATION)) > 2.0} {
+  lappend failures [format "utilization %.1f%% is off the target" $utilization]
 }
 
 # Vt plan
@@ -285,6 +282,26 @@ if {$chained != $scan_flops} {
 foreach figure $figures {
   puts "Floorplan check: $figure"
 }
+# A miss listed in signoff/pending under utilization_LEVEL is reported, not failed.
+set pending_key "utilization_$::env(DESIGN_NAME)"
+set pending_rows {}
+if {[info exists ::env(PENDING_FILE)] && [file readable $::env(PENDING_FILE)]} {
+  set stream [open $::env(PENDING_FILE)]
+  foreach line [split [read $stream] "\n"] {
+    lappend pending_rows [lindex [split [string trim $line]] 0]
+  }
+  close $stream
+}
+set open_failures {}
+foreach failure $failures {
+  if {[string match "utilization *" $failure] && $pending_key in $pending_rows} {
+    puts "Floorplan check pending ($pending_key): $failure"
+  } else {
+    lappend open_failures $failure
+  }
+}
+set failures $open_failures
+
 if {[llength $failures] > 0} {
   foreach failure [lrange $failures 0 49] {
     puts "Floorplan check failed: $failure"

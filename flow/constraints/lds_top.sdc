@@ -52,14 +52,23 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
+# In shift every link gets 40% of the 10 ns period, as the scan pins do.
+if {$mode eq "shift"} {
+  set request_budget 4000
+  set return_budget 4000
+} else {
+  set request_budget 450
+  set return_budget 500
+}
+
 # request link
-set_input_delay {*}$core_outside -max 450 $request_inputs
+set_input_delay {*}$core_outside -max $request_budget $request_inputs
 set_input_delay {*}$core_outside -min 0 $request_inputs
-set_output_delay {*}$core_outside -max 450 [get_ports req_ready]
+set_output_delay {*}$core_outside -max $request_budget [get_ports req_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports req_ready]
 
 # return link
-set_output_delay {*}$core_outside -max 500 $return_outputs
+set_output_delay {*}$core_outside -max $return_budget $return_outputs
 set_output_delay {*}$core_outside -min 0 $return_outputs
 
 # ring

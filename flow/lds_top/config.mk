@@ -39,7 +39,7 @@ export MAX_ROUTING_LAYER = M7
 # registers on both sides of each channel, so wirelength alone places it.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/placement.tcl
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/remove_buffers.tcl
-export PRE_RESIZE_TCL = $(LEVEL_DIR)/port_buffers.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/resize.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 

@@ -1,10 +1,22 @@
+# Channel fences released
+#
+# The fences have shaped global placement. Detailed placement would hold every other cell
+# out of them, and repair buffers that join no fence would have to leave the channels, so
+# they go before repair.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # Port buffers at their pins
 #
 # The placer leaves a port's buffer anywhere along its two-pin nets, often next to the
 # partition pin, so the outside driver carries the wire over the south groups. Each buffer
 # is moved to its pin before repair, so that repair sizes it for that wire instead.
 # Detailed placement legalizes them later.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
 
