@@ -4,6 +4,11 @@
 // permute's second beat, so that no later beat waits behind it. Because of this rule E0
 // holds a beat for one cycle only.
 
+// Synthesis maps this module on its own. It takes the request port as arriving at time
+// zero, so within the whole partition the path through the multi-pass flag looked short
+// and was mapped for area. Alone, the path from the port through the flag to the ready
+// register is the module's longest and is mapped for delay.
+(* keep_hierarchy *)
 module lds_lane_request
   import lds_pkg::*;
 (
@@ -44,11 +49,6 @@ module lds_lane_request
     end
   end
 
-  // The compares are synthesized apart from the rest of the partition. Synthesis sees
-  // the port at time zero, so inside the whole partition it traded the flag for area
-  // into long OR4 and AO33 chains. On its own the flag is the module's longest path
-  // and is mapped for delay.
-  (* keep_hierarchy *)
   lds_lane_conflict u_conflict (
     .op         (req_op),
     .mask       (req_mask),

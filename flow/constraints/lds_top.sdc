@@ -105,6 +105,13 @@ if {$mode eq "flow"} {
   set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
 }
 
+# The clock crossings' 1 ns bound below would also catch the test pins' paths into the
+# ring registers, which the flow must hold only to the shift period. This bound on the
+# pins, more specific than the crossings' one, keeps them at 10 ns.
+if {$mode eq "flow"} {
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+}
+
 # Asynchronous resets
 #
 # rst_n and ring_rst_n assert the synchronizers' flops directly. They are bounded to 1 ns
