@@ -143,32 +143,48 @@ foreach bterm [$block getBTerms] {
         }
         continue
       }
-      set on_edge [expr {$::env(TARGET_PIN_EDGE) in {S N}
-        ? [$box yMin] == [dict get $edges $::env(TARGET_PIN_EDGE)] || [$box yMax] == [dict get $edges $::env(TARGET_PIN_EDGE)]
-        : [$box xMin] == [dict get $edges $::env(TARGET_PIN_EDGE)] || [$box xMax] == [dict get $edges $::env(TARGET_PIN_EDGE)]}]
-      if {!$on_edge} {
+      set pin_edge ""
+      foreach edge $::env(TARGET_PIN_EDGE) {
+        set at [dict get $edges $edge]
+        if {$edge in {S N} ? ([$box yMin] == $at || [$box yMax] == $at)
+            : ([$box xMin] == $at || [$box xMax] == $at)} {
+          set pin_edge $edge
+        }
+      }
+      if {$pin_edge eq ""} {
         lappend failures "pin [$bterm getName] is off the $::env(TARGET_PIN_EDGE) edge"
+        continue
       }
       if {$layer ni $::env(TARGET_PIN_LAYERS)} {
         lappend failures "pin [$bterm getName] on $layer"
       }
-      dict lappend by_layer $layer [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$pin_edge in {S N}} {
+        dict lappend by_layer "$pin_edge $layer" [expr {([$box xMin] + [$box xMax]) / 2}]
+      } else {
+        dict lappend by_layer "$pin_edge $layer" [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
     }
   }
 }
-dict for {layer centres} $by_layer {
-  set pitch [lindex [[$block findTrackGrid [$tech findLayer $layer]] getGridPatternX 0] 2]
+dict for {edge_layer centres} $by_layer {
+  lassign $edge_layer edge layer
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  if {$edge in {S N}} {
+    set pitch [lindex [$grid getGridPatternX 0] 2]
+  } else {
+    set pitch [lindex [$grid getGridPatternY 0] 2]
+  }
   set previous ""
   set crowded 0
-  foreach x [lsort -integer $centres] {
-    if {$previous ne "" && $x - $previous < 2 * $pitch} {
+  foreach position [lsort -integer $centres] {
+    if {$previous ne "" && $position - $previous < 2 * $pitch} {
       incr crowded
     }
-    set previous $x
+    set previous $position
   }
-  lappend figures "[llength $centres] pins on $layer"
+  lappend figures "[llength $centres] pins on $layer at the $edge edge"
   if {$crowded > 0} {
-    lappend failures "$crowded pins on $layer closer than two tracks"
+    lappend failures "$crowded pins on $layer at the $edge edge closer than two tracks"
   }
 }
 
