@@ -10,7 +10,8 @@ the fixed design.
 
 Bench runs are runs of the top-level testbench, named by their ``+test``
 argument (``+revision=b0`` selects the second revision). Flow runs are named by
-the level and the check. "Planned" means that the run does not exist yet.
+the level and the check, and each has a run record. "Planned" means
+that the run does not exist yet.
 
 Findings on the plan
 ====================
@@ -30,61 +31,61 @@ Findings on the plan
      - serious
      - The lane partition computes a multi-pass flag from the port in the accepting cycle and registers ``req_ready`` low at that edge. It rises as the last pass issues, so no beat waits behind another and no skid buffer is needed.
      - ``+test=conflicts`` (beats of 1 to 16 passes followed at once by loads), ``+test=workload`` (load latency over mixed traffic). Slow-corner timing of ``lds_lane`` from the first synthesis.
-     - planned
+     - Bench passes (commit 3db426c). Placed ``lds_lane`` at -3.2 ps on this path after timing repair (runs, Lane partition through placement)
    * - 2
      - The link has been idle, so the staging root gate is closed. A beat is accepted at the next edge, but the request registers sit behind the closed gate and its enable register could not see the beat in time. The beat is lost.
      - serious
      - The request registers run on the ungated clock with a register-level gate on accept. The staging gate opens from E0 occupancy and covers E1 onwards.
      - ``+test=gaps`` (idle gaps of 1 to 50 cycles), and the same run on the netlists (sign-off ``gatesim``)
-     - planned
+     - Bench passes. Gate-level run planned
    * - 3
      - Power-on, or a core reset in mid-traffic. The group gates are closed because no work is pending, so the groups' synchronous resets never see an edge. Stale return data is ORed into later returns and a stale store is written once the gate opens.
      - serious
      - All root gates are forced open while the core reset is asserted and for three cycles after it, the partitions' reset depth plus one.
      - ``+test=resets`` (power-on and mid-traffic, every return checked after reset). The four-state Icarus run after reset.
-     - planned
+     - Bench passes. Four-state run planned
    * - 4
      - Revision b0. A permute sets valid bits in groups 2 and 3, the block idles, then a permute with lanes 16 to 31 inactive writes only banks 0 to 15 in beat 0. Groups 2 and 3 stay gated on that beat and keep their old valid bits, so a lane reading source 20 gets the old data instead of zero. The frozen top cannot be changed by the ECO.
      - serious
      - In a0 every permute beat opens all four group gates, and each group keeps its control registers on an ungated leaf that the new valid flops join.
      - ``+test=permutes +revision=b0`` (this sequence). Sign-off of revision b0 at the bank group and the top.
-     - planned
+     - planned (revision b0)
    * - 5
      - Core reset alone with a beat offered every cycle. The reset reaches the ``req_ready`` register only through the synchronizer and two registers, so three handshakes complete while ``rst_n`` is low and the beats are then discarded.
      - serious
      - The port ``req_ready`` is the lane's ``req_ready`` ANDed with the core reset synchronizer's output, which falls as soon as ``rst_n`` does.
      - ``+test=resets`` (``req_valid`` held high across the assertion, no beat accepted while ``rst_n`` is low)
-     - planned
+     - Bench passes
    * - 6
      - A ring write sent with hop 2. Node 3 sees hop zero and forwards it still at zero, so every later node performs the write as well.
      - serious
      - Every node decrements the hop, and only the node that receives hop zero performs the access. The packet leaves it with hop 127, which cannot reach zero within 120 nodes.
      - ``+test=ring`` (packets for this node and for others, forwarded hop, registers left untouched)
-     - planned
+     - Bench passes
    * - 7
      - A store with offset 1, lane 0 at address 3 and lane 1 at address 4. The formula ``(addr + offset) >> 2`` puts both on one dword, but the compares of the raw addresses see two banks and serve both in one pass.
      - serious
      - The dword is ``addr[15:2] + offset[15:2]`` modulo 2^14, so bits 1:0 of both are ignored and the compares are exact.
      - ``+test=basic`` (offsets and addresses with bits 1:0 set), and the reference model's address rule
-     - planned
+     - Bench passes
    * - 8
      - The lane partition as first planned has about 6,000 flops (2,185 um2). In 210 x 25 um at 50% it has room for 2,625 um2, which leaves less than the smallest cell for each of its other 15,000 cells. The floorplan table also summed to 1.27 : 1.
      - serious
      - The skid buffer is gone and the broadcast has one copy a side. The lane partition is sized from its registers at 210 x 31 um, which makes the outline 210 x 273 um, exactly 1.3 : 1.
      - Cell count at the first synthesis (sign-off ``size``), utilization of the placed ``lds_lane`` by the floorplan check
-     - planned
+     - Missed: 55.7% against 50% at placement, listed as pending (runs, Lane partition through placement)
    * - 9
      - The lane partition's south edge carries two groups' traffic and all 1,351 port pins, 3,300 to 3,950 pins in 210 um, 69 to 82% of its M3 and M5 slots at two-track spacing.
      - serious
      - One broadcast copy per side, with the per-group fan-out in the top's E3 registers, and one ORed return bus per side at E7. Pins are split between the two edges, with M7 crossings over the strip, so that neither edge uses more than about half its slots (39% and 43% as planned).
      - Pin placement at the first floorplan with a pin density report. Global-route overflow of ``lds_lane`` and ``lds_top``.
-     - planned
+     - Pins at 40.5% and 40.8% of the slots (runs, Lane partition through placement). Global route planned
    * - 10
      - The bank group's 99 x 20 um band holds all registers, all request selects and the return select, about 1,181 um2 of cells in 1,980 um2 before repair. It cannot stay below 60%, and the ECO needs room there.
      - serious
      - Each bank's request select, staging register and SRAM-or-staging choice sit at its pocket's mouth. The band keeps the group registers and the return select, at about 40%.
      - Placed density map of the band. The ECO's cell count and legalization moves.
-     - planned
+     - Missed: band at 57.5% (runs, Bank group through placement)
    * - 11
      - Every SRAM clocked at full load draws 2.8 mW by its Liberty, 180 mW in 0.057 mm2. Scaled from measured grids, the top's drop from a 50 um bump array is 2.3 to 5.3%, over the top's first share of 2.0%.
      - serious
@@ -96,7 +97,7 @@ Findings on the plan
      - minor
      - Such a beat issues one empty pass and returns with ``ret_mask`` zero.
      - ``+test=basic`` (an empty exec mask for every operation)
-     - planned
+     - Bench passes
    * - 13
      - The plan said that every bank group lies within 140 um of the south edge, but groups 0 and 1 start 163 um from it.
      - minor
@@ -124,19 +125,19 @@ what covers it.
      - A pass to bank 3 (group 0) and bank 20 (group 2). Each side's bus carries every lane's row and data, and each side's group enables, bank enables and return enables name its own two groups. The top's E3 slices them per group. Group 1 sees its enable low and its control fields zero.
      - Correct. A side carries 852 request and 512 return pins, which fits the pin budget (Specification, section Pins). E3 costs 3,116 flops in the two channels.
      - ``+test=random``. Pin density at the first floorplan.
-     - planned
+     - Bench passes
    * - Per-bank read terms as flops at E5
      - A store to bank 5 is followed by a load of bank 6 in the same group. The SRAM's output holds its last read word whenever it is not read, so a select that decoded E4 in the SRAM cycle could OR a held word into a return.
      - The terms ``sram_lo_read``, ``sram_hi_read`` and ``stage_read`` are registered at E5 with each lane's return enable and bank, so a bank that was not read in a pass adds zero. The registered ``stage_read`` is also the net that the b0 ECO gates. The cost is 88 flops per group.
      - ``+test=basic``, ``+test=random``, ``+test=permutes``
-     - planned
+     - Bench passes
    * - The ring's read data replaces the packet's data
      - A read packet reaches this node with hop zero, and the register's value must travel on to the ring's master. Later nodes see the packet with hop 127 counting down.
      - Correct. The data field carries the value, and no later node can perform the packet again. A read of an unused address returns zero.
      - ``+test=ring``
-     - planned
+     - Bench passes
    * - Counters read through shadows
      - A read of BEATS while it increments every cycle, and a core reset alone while a snapshot is outstanding.
      - A live 32-bit counter is never sampled across the crossing, so a read is never torn. It lags by at most ten ``ring_clk`` cycles (Interface, section Register ring). If a core reset cleared the holding registers while the ring captured them, one read could return a mix of old bits and zeros, so the holding registers carry no reset. A core reset shorter than a capture could also let the core update them while the ring still captures, so ``rst_n`` is held low for at least four ``ring_clk`` cycles.
      - ``+test=ring``, ``+test=resets`` (counter reads across each reset)
-     - planned
+     - Bench passes
