@@ -26,12 +26,68 @@ estimates.
      - Cell area (um2)
      - Commit
      - Record
-RUNS_TABLE
+   * - rtl-bench
+     - lds_top
+     - RTL bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 51ec3d8
+     - RTL, testbench, coverage and mutants
+   * - bank-group-place
+     - lds_bank_group
+     - placement
+     - +139.6
+     - 0
+     - -9.5
+     - 278 (trial)
+     -
+     - 2,146.8
+     - cb77c89
+     - Bank group through placement
+   * - lane-place-1
+     - lds_lane
+     - placement and repair
+     - -49.7
+     - -69.7
+     - -0.04
+     -
+     -
+     - 3,460
+     - 51ec3d8
+     - Lane partition through placement
+   * - lane-place-2
+     - lds_lane
+     - placement and repair
+     - -3.2
+     - -5.2
+     - -0.3
+     -
+     -
+     - 3,537.5
+     - 3db426c
+     - Lane partition through placement
+   * - top-place
+     - lds_top
+     - placement and repair
+     - -71.2
+     - -7,138
+     - -0.2
+     -
+     -
+     - 2,547.6 (own)
+     - TOPCOMMIT
+     - Top through placement
 
 Records
 =======
 
-.. toctree::
-   :maxdepth: 1
+- RTL, testbench, coverage and mutants
+- Bank group through placement
+- Lane partition through placement
+- Top through placement
 
-RECORDS_LIST
+The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

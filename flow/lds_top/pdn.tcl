@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #
 # The rails and the M5 and M6 straps exist only where the top has rows, since every
 # partition blocks M1 to M6. M7 straps run over the partitions too, 0.544 um wide in
-# pairs every 10.8 um, which leaves nine tenths of M7 to the nets that cross the lane
+# pairs every 10.8 um, which leaves about 85% of M7 to the nets that cross the lane
 # strip and the south groups. M8 and M9 are power only.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

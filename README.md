@@ -20,7 +20,26 @@ Figures come from the runs named in the last column, on the commit given
 there. "pending" means that no run has measured the figure yet. Figures that
 rest on the SRAM's typical-only Liberty are estimates.
 
-TARGETS_TABLE
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group +139.6 ps, lane partition -3.2 ps, top TOP_WNS ps worst slack at placement, ideal clocks (SRAM paths are estimates) | placement of each level, cb77c89 / 3db426c / TOP_COMMIT |
+| Hold at FF | 8 ps uncertainty | bank group -9.5 ps, lane -0.3 ps at placement, before the clock tree | same runs |
+| Ring clock | 100 MHz, asynchronous | constrained; crossings bounded to 1 ns (early run passes) | `signoff --early` at the top, 2861135 |
+| Modes | func and shift | both constrained at every level (early runs pass) | `signoff --early`, 2861135 |
+| Port budgets | request 450 ps in, return 500 ps out, ring 4 ns | in the SDC, held by sign-off's `sdc` check (early run passes) | `signoff --early` at the top, 2861135 |
+| Load latency, conflict-free | at most 12 cycles | 9 | bench `+test=workload`, 3db426c |
+| Conflict-free wave32 issue | at most 2.0 cycles | 2.0 | bench `+test=workload`, 3db426c |
+| Permute issue | at most 4.0 cycles | 4.0 | bench `+test=workload`, 3db426c |
+| Idle power | at most 15% of full load | pending (needs the final netlist) | |
+| SLVT share | at most 28% of cells | bank group 0%, lane 0.1% at placement | floorplan check, 2861135 |
+| Utilization at placement | 52% bank group, 50% lane | 46.5% and 55.7%, both listed as pending | floorplan check, 2861135 |
+| Channels between partitions | at most 12 um | TOP_CHANNELS | top floorplan, TOP_COMMIT |
+| Top outline | 1.3 : 1 | 210 x 273 um, 1.300 : 1 | top floorplan, TOP_COMMIT |
+| Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions | 2861135 |
+| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | pending (needs `signoff` on the routed levels) | |
+| Size | about 107,000 placed cells, 64 SRAMs | 4 x 18,783 + 24,509 + TOP_CELLS placed instances, 64 SRAMs | placement runs |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, 4569dc4 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants`, 51ec3d8 |
 
 ## Status
 
