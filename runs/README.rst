@@ -79,7 +79,7 @@ estimates.
      -
      -
      - 2,547.6 (own)
-     - TOPCOMMIT
+     - 0978554
      - Top through placement
 
 Records

@@ -5,7 +5,9 @@ The top was placed with the partitions as hardened blocks, each read through
 the LEF and the per-corner Liberty views written from its placed database
 (each corner in a session of its own). The lane partition's views came from
 its first run (commit 51ec3d8), before the request unit was kept apart. The
-run used 4 threads and ended with the flow's timing repair after placement.
+run used 4 threads and ended with the flow's timing repair after placement. It
+was made with the flow of commit 0978554, except that the power grid script
+was edited after the run without changing the placement.
 
 Floorplan
 ---------
