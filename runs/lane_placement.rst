@@ -81,8 +81,10 @@ Result
      - 5,070, in 32 chains (0 to 14 on ``clk``, 15 to 31 on ``clk_stage``)
    * - Placed instances after repair
      - 24,509 (3,537.5 um2)
-   * - Utilization (project's script)
-     - 55.7% (3,475.7 um2 over 6,240.5 um2), target 50%
+   * - Utilization (floorplan check, on the repaired database)
+     - 56.7%, target 50%
+   * - SLVT share
+     - 4.4% of 24,509 cells
    * - Pins
      - 2,068 on the north edge and 2,082 on the south edge, 40.5% and 40.8% of the M3 and M5 two-track slots
    * - Worst setup slack, slow corner
@@ -96,11 +98,17 @@ both edges, next to their pins, and the pass logic in the middle.
 What missed and what was not run
 --------------------------------
 
-Utilization is 5.7 points over the plan's 50%: the partition has 5,070 flops
+Utilization is 6.7 points over the plan's 50%: the partition has 5,070 flops
 against the plan's 4,500, and timing repair added about 1,000 cells. A strip of
 34 um instead of 31 would meet it, and taking 1.5 um from each bank group's
 band (which is 5.5 points under its own target) would keep the top at 273 um.
 That change goes with the next floorplan of all three levels, and the miss
 stands in ``signoff/pending`` until then. The flag path's last 3 ps were left to
-the clock tree's repair. Clock tree, routing and gate-level simulation of this
+the clock tree's repair.
+
+The floorplan check on the repaired database finds six of the 32 chains broken
+(chains 5 to 7 and 24 to 26 do not reach their ``scan_out`` bits, and 952 scan
+flops are off a chain in its trace), where the database before repair was
+clean. Whether the repair rewired the chains or inserted a cell that the
+check's trace does not look through was not found; it is open. Clock tree, routing and gate-level simulation of this
 netlist were not run.

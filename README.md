@@ -31,8 +31,8 @@ rest on the SRAM's typical-only Liberty are estimates.
 | Conflict-free wave32 issue | at most 2.0 cycles | 2.0 | bench `+test=workload`, 3db426c |
 | Permute issue | at most 4.0 cycles | 4.0 | bench `+test=workload`, 3db426c |
 | Idle power | at most 15% of full load | pending (needs the final netlist) | |
-| SLVT share | at most 28% of cells | bank group 0%, lane 0.1% at placement | floorplan check, 2861135 |
-| Utilization at placement | 52% bank group, 50% lane | 46.5% and 55.7%, both listed as pending | floorplan check, 2861135 |
+| SLVT share | at most 28% of cells | bank group 0%, lane 4.4% at placement | floorplan check, 2861135 |
+| Utilization at placement | 52% bank group, 50% lane | 46.5% and 56.7%, both listed as pending | floorplan check, 2861135 |
 | Channels between partitions | at most 12 um | 12.0 um above and below the lane strip, 11.88 um between the columns | top floorplan, 0978554 |
 | Top outline | 1.3 : 1 | 210 x 273 um, 1.300 : 1 | top floorplan, 0978554 |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions | 2861135 |
@@ -56,10 +56,12 @@ Open, each with its figure in `signoff/pending` or in the table above:
 
 - the lane partition's placed slack (-3.2 ps after repair) and the top's
   (-71.2 ps, on the lane's view written before the flag path was fixed);
-- utilization: bank group 46.5% against 52%, lane partition 55.7% against 50%
+- utilization: bank group 46.5% against 52%, lane partition 56.7% against 50%
   (the fix is a 34 um lane strip with 1.5 um shorter bank-group bands, which
   keeps the top at 273 um);
 - the bank group's interface band at 57.5% against the plan's 40%;
+- six of the lane partition's 32 scan chains break in the floorplan check's
+  trace after the flow's timing repair;
 - idle power, IR drop, clock trees, routing, and every sign-off check after
   placement.
 
