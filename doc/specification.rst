@@ -169,15 +169,15 @@ throughput.
    * - Conflict-free load latency
      - 9 cycles
      - 12
-     - pending (workload run)
+     - 9 (workload run, commit 3db426c)
    * - Issue cycles per conflict-free wave32 load or store
      - 2
      - 2.0
-     - pending (workload run)
+     - 2.0 (workload run, commit 3db426c)
    * - Issue cycles per wave32 permute
      - 4
      - 4.0
-     - pending (workload run)
+     - 4.0 (workload run, commit 3db426c)
    * - Beat of *n* passes
      - *n* + 2 issue cycles, return after 8 + *n*
      - none
@@ -275,13 +275,13 @@ In all, the block has about 16,000 flops.
      - Flops, measured
    * - ``lds_bank_group``
      - 1,636
-     - pending (first synthesis)
+     - 1,635 (first synthesis)
    * - ``lds_lane``
      - 5,045 (estimate)
-     - pending (first synthesis)
+     - 5,070 (first synthesis)
    * - ``lds_top`` own
      - 4,415 (estimate)
-     - pending (first synthesis)
+     - 4,408 (first synthesis)
 
 Cells and area
 --------------
@@ -311,7 +311,7 @@ over the core area less the macros.
      - 4,678
      - 46%
      - 52%
-     - pending (placement)
+     - 46.5% (15,282 cells synthesized)
    * - ``lds_lane``
      - 21,000
      - 5,045
@@ -319,7 +319,7 @@ over the core area less the macros.
      - 6,510
      - 50%
      - 50%
-     - pending (placement)
+     - 56.7% (after timing repair)
    * - ``lds_top`` own
      - 10,000
      - 4,415
@@ -327,7 +327,7 @@ over the core area less the macros.
      - 9,636
      - 22%
      - none
-     - pending (placement)
+     - 26.6% of the rows outside the partitions
 
 The bank group's free area is 99 x 104 um less 16 macros of 8.36 x 42 um
 (5,618 um2), which leaves 4,678 um2. At the planned 52% that holds 2,433 um2 of
@@ -359,7 +359,7 @@ has *L* / 0.072 slots on M3 and *L* / 0.096 on M5. A 99 um edge thus has 1,375 +
      - 1,291
      - 2,406
      - 54%
-     - pending (floorplan)
+     - 55% of M3, 54% of M5 (placement)
    * - Bank group, inner side of the band
      - ``clk``, ``rst_n``, scan 16, ``scan_en``, ``test_mode``
      - 20
@@ -371,19 +371,19 @@ has *L* / 0.072 slots on M3 and *L* / 0.096 on M5. A 99 um edge thus has 1,375 +
      - 1,973
      - 5,103
      - 39%
-     - pending (floorplan)
+     - 40.5% (2,068 pins) (placement)
    * - Lane, south edge (210 um)
      - side ``g23`` 1,364, ``req_*`` inputs 812, ``req_ready``
      - 2,177
      - 5,103
      - 43%
-     - pending (floorplan)
+     - 40.8% (2,082 pins) (placement)
    * - Top, south edge (210 um)
      - ``req_*`` and ``ret_*`` 1,351, ``clk``, ``rst_n``, scan 176, ``scan_en``, ``test_mode``
      - 1,531
      - 5,103
      - 30%
-     - pending (floorplan)
+     - 36% of M5, 34% of M7 (placement)
    * - Top, west and east edges
      - ``ring_in_*``, ``ring_clk``, ``ring_rst_n`` on the west, ``ring_out_*`` on the east
      - 51, 49
