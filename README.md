@@ -84,7 +84,6 @@ Open, each with its figure in `signoff/pending` or in the table above:
 | `make bench` | `signoff run --only lock,design,bench` at every level |
 | `make model` | both Murphi models and their flawed variants (about 5 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make place-bank-group`, `make place-lane`, `make place-top` | the flow of each level through placement, into `build/` |
-| `make signoff` | every level from a clean checkout through the stages that exist, then `signoff` on each |
+| `make place-bank-group`, `make place-lane`, `make place-top` | the flow of each level through placement, into `build/` (the top reads the partitions' placed views: `make abstract-lane` writes the lane's, and the bank group's are written by the flow's `do-generate_abstract`, one corner a session, with no make target yet) |
 
 The test command is `bash .ci/run`.
