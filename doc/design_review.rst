@@ -141,3 +141,26 @@ what covers it.
      - A live 32-bit counter is never sampled across the crossing, so a read is never torn. It lags by at most ten ``ring_clk`` cycles (Interface, section Register ring). If a core reset cleared the holding registers while the ring captured them, one read could return a mix of old bits and zeros, so the holding registers carry no reset. A core reset shorter than a capture could also let the core update them while the ring still captures, so ``rst_n`` is held low for at least four ``ring_clk`` cycles.
      - ``+test=ring``, ``+test=resets`` (counter reads across each reset)
      - Bench passes
+
+Findings from the runs
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 20 8
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - The top's first global route. Each side's one request copy and return bus must reach both groups of the side, so 703 nets cross the north channel's midline with about 103,000 um of horizontal wire, against about 117,000 um of M2, M4 and M6 track in a 12 um channel after the router's adjustment. A first pass without rip-up overflows by 684,266.
+     - serious
+     - Open. Wider channels, two request copies per side, or the fan-out inside the lane partition, each to be worked against the pin budget and the 12 um channel limit.
+     - Global route of ``lds_top``
+     - open
+   * - The multi-pass flag path from the request ports missed by 154 ps after placement, because ABC mapped the whole lane partition at once and saw the ports at time zero.
+     - serious
+     - The request unit is kept as its own module in synthesis, so that the flag is mapped for delay. The placed partition is at -3.2 ps after the flow's timing repair.
+     - Placement of ``lds_lane``
+     - open (3 ps)

@@ -81,6 +81,17 @@ estimates.
      - 2,547.6 (own)
      - 0978554
      - Top through placement
+   * - top-place-2
+     - lds_top
+     - placement, repair, global route
+     - -82.1
+     - -5,190
+     -
+     - 684,266 (first pass, not converged)
+     -
+     -
+     - 04aac45
+     - Top through placement
 
 Records
 =======

@@ -33,7 +33,7 @@ Result
    * - Placed instances, partitions included
      - 17,051
    * - Worst setup slack after repair, slow corner
-     - -71.2 ps, TNS -7,138 ps
+     - -71.2 ps, TNS -7,138 ps (first run)
    * - Worst hold slack
      - -0.2 ps
    * - Utilization of the rows outside the partitions
@@ -59,11 +59,37 @@ written before the flag path was fixed and before any clock tree. With ideal
 clocks at the top, the lane's internal latency is charged in full and none of
 the top's own insertion delay offsets it.
 
+Second run and global route
+---------------------------
+
+A second run of the same floorplan (bank-group views written from a copy of
+the bank group's placed database with a clock tree built on it, since views of
+an ideal-clock database carried clock paths of 1 to 4.7 ns; the lane's views
+still from its first run) ended at -82.1 ps, TNS -5,190 ps, after repair, on
+200 endpoints, all at the lane's request pins. It had 16,775 instances, 1,743
+of them hold buffers. The top's own paths were positive: top to top +54 ps,
+top to partitions +361 ps, partitions to top +504 ps.
+
+Its global route did not converge. A first pass without rip-up gave a total
+overflow of 684,266 at 97% usage (M2 128%, M3 143%, M4 96%, M5 68%, M6 70%,
+M7 27%), and the rip-up passes were stopped after about 15 minutes. Two causes
+were found. The north channel is crossed at its midline by 703 nets, because
+each side's one request copy and return bus must reach both groups of the
+side, and their horizontal spans add up to about 103,000 um against about
+117,000 um of M2, M4 and M6 track in a 12 um channel after the router's
+adjustment. And the global router counts M7 over the partitions as blocked
+while M7 is the top routing layer (capacity 156,709, against 527,511 with M8
+above it at zero capacity). The first is architectural: one broadcast copy per
+side leaves the channels short, and the choices are wider channels, two copies
+per side, or the fan-out inside the lane partition. It goes to the design
+review table as a finding against the plan's fix for pin density.
+
 What was not run
 ----------------
 
-The top was not placed again with the lane's fixed views, and its clock tree
-and global route were still running when this record was written. The top's
-own flow check reports ``rst_n`` and ``ring_rst_n`` as inputs without an input
-delay, since they carry only a ``set_max_delay``. The sign-off modes accept
-that bound, and ``signoff --early`` passes at the top.
+The top was not placed again with the lane's fixed views. The top's own flow
+check reports ``rst_n`` and ``ring_rst_n`` as inputs without an input delay,
+since they carry only a ``set_max_delay``; the runs above skipped that check
+after detailed placement. The sign-off modes accept that bound, and
+``signoff --early`` passes at the top. No detailed route, IR or sign-off run was
+made at the top.

@@ -42,10 +42,14 @@ check-lane:
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/check_floorplan.tcl \
 	  PLACED_ODB=$(or $(PLACED_ODB),$(call results,lds_lane)/3_place.odb)
 
+# Picture of the placed strip, build/lds_lane/placed.png
 image-lane:
-	$(lane_orfs) run RUN_LOG_NAME_STEM=image RUN_SCRIPT=$(PROJECT_DIR)/flow/common/save_image.tcl \
+	$(lane_orfs) run RUN_LOG_NAME_STEM=layout_image \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/layout_image.tcl \
 	  PLACED_ODB=$(or $(PLACED_ODB),$(call results,lds_lane)/3_place.odb) \
-	  IMAGE=$(PROJECT_DIR)/build/lds_lane/lds_lane_placed.png
+	  IMAGE_BOXES=$(PROJECT_DIR)/build/lds_lane/placed_boxes.txt
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/layout_image.py \
+	  $(PROJECT_DIR)/build/lds_lane/placed_boxes.txt $(PROJECT_DIR)/build/lds_lane/placed.png
 
 # The top reads the placed and repaired strip through one LEF and a Liberty view per
 # corner. Each view is written in a session of its own, since with both corners loaded

@@ -7,7 +7,8 @@ top_orfs = $(call orfs,lds_top) NUM_CORES=4
 LANE_VIEWS ?= $(PROJECT_DIR)/build/lds_lane/results/asap7/lds_lane/base
 BANK_GROUP_VIEWS ?= $(PROJECT_DIR)/build/lds_bank_group/results/asap7/lds_bank_group/base
 
-.PHONY: views-top synth-top floorplan-top place-top repair-top route-top pins-top clean-top
+.PHONY: views-top synth-top floorplan-top place-top repair-top route-top pins-top image-top
+.PHONY: clean-top
 
 # The flow looks for a block's views under the top's own results, as if it had built the
 # block itself. Copies keep the partition's time stamps, so that the top is rebuilt only
@@ -40,6 +41,15 @@ pins-top:
 	$(top_orfs) PIN_DENSITY_DB=3_place.odb \
 	  PIN_DENSITY_REPORT=$(PROJECT_DIR)/build/lds_top/reports/asap7/lds_top/base/pin_density.txt \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/lds_lane/pin_density.tcl RUN_LOG_NAME_STEM=pin_density run
+
+# Picture of the placed top, build/lds_top/placed.png
+image-top:
+	$(top_orfs) run RUN_LOG_NAME_STEM=layout_image \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/layout_image.tcl \
+	  PLACED_ODB=$(or $(PLACED_ODB),$(call results,lds_top)/3_place.odb) \
+	  IMAGE_BOXES=$(PROJECT_DIR)/build/lds_top/placed_boxes.txt
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/layout_image.py \
+	  $(PROJECT_DIR)/build/lds_top/placed_boxes.txt $(PROJECT_DIR)/build/lds_top/placed.png
 
 clean-top:
 	rm -rf $(PROJECT_DIR)/build/lds_top

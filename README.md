@@ -62,6 +62,11 @@ Open, each with its figure in `signoff/pending` or in the table above:
 - the bank group's interface band at 57.5% against the plan's 40%;
 - six of the lane partition's 32 scan chains break in the floorplan check's
   trace after the flow's timing repair;
+- the top's global route overflows (684,266 on a first pass): one request
+  copy and return bus per side crosses each 12 um channel with about 103,000 um
+  of horizontal wire against about 117,000 um of track, so the plan's answer to
+  pin density needs revisiting (wider channels, two copies per side, or the
+  fan-out inside the lane partition);
 - idle power, IR drop, clock trees, routing, and every sign-off check after
   placement.
 
