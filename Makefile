@@ -7,16 +7,21 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: ci bench mutants early cases model docs clean
+.PHONY: ci bench bench-extra mutants early cases model docs clean
 
 # What CI runs on every landing
-ci: bench mutants place-bank-group check-floorplan early
+ci: bench bench-extra mutants place-bank-group check-floorplan early
 
 bench:
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench \
 	    --out build/signoff/$$level.bench || exit 1; \
 	done
+
+# Bench runs outside sign-off: revision b0 emulated by force, and the request checks
+# seen to stop a run that breaks the permute rule
+bench-extra:
+	tb/extra_runs.sh build/tb_extra
 
 mutants:
 	$(SIGNOFF) run signoff/lds_top.toml --only mutants -j $(SIGNOFF_CORES) \

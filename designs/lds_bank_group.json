@@ -39,6 +39,7 @@
    "rtl/lds_event_counters.sv",
    "rtl/lds_ring_node.sv",
    "rtl/lds_top.sv",
+   "tb/lds_request_checks.sv",
    "tb/lds_tb.sv"
   ],
   "inc": [],

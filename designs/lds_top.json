@@ -44,6 +44,7 @@
  "bench": {
   "top": "lds_tb",
   "files": [
+   "tb/lds_request_checks.sv",
    "tb/lds_tb.sv"
   ],
   "inc": [],

@@ -176,17 +176,19 @@ Operations
      - None
    * - 2
      - forward permute
-     - ``dst[addr[i]/4 mod 32] = src[i]`` over the 32 lanes of a wave
+     - ``dst[dword[i] mod 32] = src[i]`` over the 32 lanes of a wave
      - One beat per permute beat
    * - 3
      - backward permute
-     - ``dst[i] = src[addr[i]/4 mod 32]`` over the 32 lanes of a wave
+     - ``dst[i] = src[dword[i] mod 32]`` over the 32 lanes of a wave
      - One beat per permute beat
 
-A wave of 32 lanes is sent as two beats. For loads and stores each beat stands
-alone, and ``req_beat`` is only carried to ``ret_beat``. A permute needs both
-beats (see Permutes). Lanes whose ``req_mask`` bit is clear are inactive. Their
-``req_addr`` and ``req_data`` are ignored, and they return zero.
+Here ``dword[i]`` is the dword address of wave lane *i* (see Addresses), so
+``req_offset`` applies to every operation. A wave of 32 lanes is sent as two
+beats. For loads and stores each beat stands alone, and ``req_beat`` is only
+carried to ``ret_beat``. A permute needs both beats (see Permutes). Lanes whose
+``req_mask`` bit is clear are inactive. Their ``req_addr`` and ``req_data`` are
+ignored, and they return zero.
 
 Addresses
 =========
@@ -366,11 +368,20 @@ Permutes
 ========
 
 A permute moves data between the 32 lanes of a wave through 32 staging
-registers, one beside each bank. It never reads or writes the SRAMs, and only
-bits 4:0 of each lane's dword are used. The two beats are sent back to back in
-the protocol sense (beat 1 is the next beat accepted after beat 0), each with
-its own ``req_offset``. After beat 1 the block issues two read passes of its own
-and returns one beat per read pass.
+registers, one beside each bank. It never reads or writes the SRAMs. The
+register that a lane's address names is bits 4:0 of its dword, in both
+directions:
+
+::
+
+   register = (addr[15:2] + offset[15:2]) mod 32
+
+The two beats are sent back to back in the protocol sense (beat 1 is the next
+beat accepted after beat 0), and each beat's own ``req_offset`` applies to its
+lanes. For example, a lane with ``addr = 0x0002`` in a beat with
+``offset = 0x0006`` names register 1. The address alone would give register 0,
+and ``(addr + offset) >> 2`` register 2. After beat 1 the block issues two read
+passes of its own and returns one beat per read pass.
 
 .. list-table::
    :header-rows: 1
@@ -380,11 +391,11 @@ and returns one beat per read pass.
      - Write, beat *b* (active lane *i*)
      - Read pass *p* (lane *i* active in beat *p*)
    * - forward
-     - writes its data to register ``dword_i[4:0]`` of beat *b*
+     - writes its data to the register that its address names
      - reads register ``16*p + i``
    * - backward
      - writes its data to register ``16*b + i``
-     - reads register ``dword_i[4:0]`` of beat *p*
+     - reads the register that its address in beat *p* names
 
 In a forward permute, when two active lanes of one beat target one register,
 the higher lane's data is written. Beat 1 is written after beat 0 and wins
@@ -807,9 +818,12 @@ Rules for the requester
 
 - A permute's beat 1 must be the next beat accepted after its beat 0, with the
   same ``req_op``, ``req_beat`` 0 on beat 0 and 1 on beat 1. Idle cycles
-  between the two beats are allowed. Any other sequence is a protocol violation.
-  The returned data and the staging registers are then undefined, but the block
-  does not hang.
+  between the two beats are allowed, and ``req_tag`` may differ between them.
+  A permute's beat 1 is accepted only there. Any other sequence is a protocol
+  violation, such as a load, a store or another permute's beat between the two
+  beats, because all permutes share one set of staging registers. The returned
+  data and the staging registers are then undefined, but the block takes every
+  beat and does not hang.
 - The return bus has no back-pressure. The receiver must take each return in
   the cycle it is presented.
 - ``req_*`` may take any value while ``req_valid`` is low, and a beat that was
@@ -898,6 +912,10 @@ wherever two requests can meet.
      - Each returns its own data. The second permute's writes come after the first permute's read passes. In a0 the second permute's reads of registers that it did not write return what the first one left.
    * - Load or store next to a permute
      - Independent. Loads and stores never touch the staging registers and permutes never touch the SRAMs, so the order between them is free. A load or store between the two beats of one permute breaks the protocol.
+   * - Two permutes interleaved (A's beat 0, B's beat 0, A's beat 1)
+     - Protocol violation (see Rules for the requester). Both use the same staging registers, so the data of both is undefined. The block takes every beat and does not hang.
+   * - A read of a staging register that this permute did not write, after a load left another word on that bank's SRAM output
+     - Revision a0 returns the register's older contents and b0 returns zero, never the SRAM's word.
    * - Two lanes of a backward permute reading one register
      - Both get its value.
    * - Two lanes of a forward permute writing one register

@@ -690,6 +690,33 @@ def test_permutes(program, rng):
             program.permute(FORWARD, (0xFFFF, 0xFFFF), (addresses_for(low), addresses_for(low)))
         program.load(0xFFFF, addresses_for(known_conflict_free(program, rng)))
 
+    # A load leaves its word on the output of bank 5's lower SRAM, then of its upper one, and
+    # a backward permute with lane 5 of beat 0 inactive has lane 0 read register 5. A forward
+    # permute that targets no register 5 follows a load in the same way. Register 5 keeps
+    # 0xDEAD0005, which revision a0 returns and b0 replaces by zero, never by the SRAM's word.
+    program.permute(BACKWARD, (0xFFFF, 0xFFFF), (anywhere, anywhere), data=preload)
+    sources = addresses_for([5] + [16 + lane for lane in range(1, LANES)])
+    for row, word in ((3, 0x1234), (300, 0x5678)):
+        dword = row * BANKS + 5
+        program.store(0x0001, addresses_for([dword] * LANES), data=[word] * LANES)
+        program.load(0xFFFF, addresses_for([dword] * LANES))
+        program.permute(BACKWARD, (0xFFDF, 0xFFFF), (sources, anywhere))
+    program.load(0x0020, addresses_for([3 * BANKS + 5] * LANES))
+    upper = addresses_for([16 + lane for lane in range(LANES)])
+    lower = addresses_for([register for register in range(LANES) if register != 5] + [6])
+    program.permute(FORWARD, (0xFFFF, 0xFFFF), (upper, lower))
+
+    # The offset applies to permutes as to loads, each beat with its own: register =
+    # (addr[15:2] + offset[15:2]) mod 32, with bits 1:0 of both ignored. Adding before the
+    # shift, or leaving the offset out, would pick another register for every lane here.
+    backward = ([4 * (3 * lane % BANKS) | 2 for lane in range(LANES)],
+                [4 * ((5 * lane + 7) % BANKS) | 3 for lane in range(LANES)])
+    program.permute(BACKWARD, (0xFFFF, 0xFFFF), backward, offsets=(0x0006, 0xFFFB))
+    forward = ([4 * (15 - lane) | 1 for lane in range(LANES)], [4 * (31 - lane) | 2 for lane in range(LANES)])
+    program.permute(FORWARD, (0xFFFF, 0xFFFF), forward, offsets=(0x0043, 0xFFC2))
+    program.permute(BACKWARD, (0x5A5A, 0xFFFF), forward, offsets=(0x7F87, 0x0001))
+    program.permute(FORWARD, (0xFFFF, 0x0FF0), backward, offsets=(0x8003, 0x3FFE))
+
     # permutes never touch the SRAMs
     kept = known_conflict_free(program, rng)
     random_permute(program, rng, FORWARD, (0xFFFF, 0xFFFF))
@@ -1004,6 +1031,20 @@ def test_workload(program, rng):
     program.mark(MARK_IDLE_END)
 
 
+def test_interleave(program, rng):
+    # Permute A's beat 0, permute B's beat 0, then A's beat 1. The staging registers are
+    # shared, so this breaks the protocol, and the block must still take every beat and
+    # drain. The testbench's request checks report B's beat 0 only with +check_violations.
+    fill(program, rng, 2)
+    random_permute(program, rng, BACKWARD, (0xFFFF, 0xFFFF))
+    program.drain()
+    program.violation([(BACKWARD, 0, 0xFFFF, [rng.getrandbits(16) for _ in range(LANES)]) for _ in range(2)] +
+                      [(BACKWARD, 1, 0xFFFF, [rng.getrandbits(16) for _ in range(LANES)])])
+    random_permute(program, rng, BACKWARD, (0xFFFF, 0xFFFF))
+    program.load(0xFFFF, addresses_for(known_conflict_free(program, rng)))
+    program.drain()
+
+
 TESTS = {
     "basic": test_basic,
     "conflicts": test_conflicts,
@@ -1013,6 +1054,7 @@ TESTS = {
     "resets": test_resets,
     "random": test_random,
     "workload": test_workload,
+    "interleave": test_interleave,
 }
 
 

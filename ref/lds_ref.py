@@ -148,7 +148,11 @@ class LdsModel:
         return passes, Return(beat.tag, beat.beat, beat.mask, data, care)
 
     def permute(self, first, second):
-        """Both beats of a forward or backward permute: returns the two read-pass returns."""
+        """Both beats of a forward or backward permute: returns the two read-pass returns.
+
+        The register that a lane's address names is bank_of(dword), so each beat's offset
+        applies as it does to loads: (addr[15:2] + offset[15:2]) mod 32.
+        """
         assert first.op == second.op and first.op in (FORWARD, BACKWARD)
         self.beats += 2
 

@@ -115,6 +115,8 @@ module lds_tb;
     .test_mode(test_mode)
   );
 
+  lds_request_checks u_request_checks (.*);
+
   // case file
   logic [RECORD_BITS-1:0] records [RECORDS];
   string test;
@@ -136,6 +138,7 @@ module lds_tb;
   bit decoy;
   bit noise;
   bit loose;
+  bit check_violations;
   logic [31:0] noise_state;
   int accepted_count;
   int accept_edge [BEATS];
@@ -557,6 +560,13 @@ module lds_tb;
         // but every beat must still be taken
         loose = first != 0;
         ready_high_from = 0;
+
+        // The case's own violations are deliberate, so the request checks are off for
+        // them unless +check_violations asks to see one fire.
+        if (!check_violations && loose)
+          $assertoff(0, u_request_checks);
+        else if (!check_violations)
+          $asserton(0, u_request_checks);
       end
       TEST_MODE: test_mode = first[0];
       default: fail($sformatf("unknown control %0d in the case file", int'(control[15:8])));
@@ -699,6 +709,7 @@ module lds_tb;
     decoy = 1'b0;
     noise = 1'b1;
     loose = 1'b0;
+    check_violations = $test$plusargs("check_violations");
     noise_state = 32'h2545F491;
     accepted_count = 0;
     core_held = 1'b0;
@@ -734,7 +745,8 @@ module lds_tb;
     //              empty exec masks for every operation (12), permute protocol violations
     //   conflicts  beats of 1 to 16 passes followed at once by conflict-free loads (1)
     //   gaps       idle gaps of 1 to 50 cycles before a beat (2)
-    //   permutes   inactive and colliding lanes, stale registers, and the sequence of
+    //   permutes   inactive and colliding lanes, stale registers read after a load left
+    //              another word on the bank's SRAM output, offsets, and the sequence of
     //              finding 4, whose b0 outcome +revision=b0 checks
     //   ring       registers, hops for this node and for others (6), counters, FORCE_ON,
     //              traffic with test_mode opening every clock gate
@@ -743,6 +755,8 @@ module lds_tb;
     //   random     mixed traffic with core resets
     //   workload   figures, and the busy and idle windows whose activity the IR drop (11)
     //              and idle power checks use
+    //   interleave two permutes' beats interleaved, not in sign-off's list; with
+    //              +check_violations the request checks must stop the run
     // Findings 8, 9 and 10 concern area, pins and placement, which no simulation shows.
     if (!$value$plusargs("period_ns=%f", period))
       period = 1.0;
