@@ -156,11 +156,87 @@ Findings from the runs
      - Status
    * - The top's first global route. Each side's one request copy and return bus must reach both groups of the side, so 703 nets cross the north channel's midline with about 103,000 um of horizontal wire, against about 117,000 um of M2, M4 and M6 track in a 12 um channel after the router's adjustment. A first pass without rip-up overflows by 684,266.
      - serious
-     - Open. Wider channels, two request copies per side, or the fan-out inside the lane partition, each to be worked against the pin budget and the 12 um channel limit.
-     - Global route of ``lds_top``
-     - open
+     - The lane partition sends one request copy to each column of groups (0 and 2, 1 and 3) from pins under the column, so the request's one run from the west column's x to the east column's is paid once, inside the lane strip. Each side's return stays merged at E7 in its channel. The lane strip grows to 35 um for its 50%, and the bank groups give up 1.5 um each. The change was reviewed as below.
+     - Global route of ``lds_top`` on the new floorplan
+     - fixed in RTL and pins, route pending
    * - The multi-pass flag path from the request ports missed by 154 ps after placement, because ABC mapped the whole lane partition at once and saw the ports at time zero.
      - serious
      - The request unit is kept as its own module in synthesis, so that the flag is mapped for delay. The placed partition is at -3.2 ps after the flow's timing repair.
      - Placement of ``lds_lane``
      - open (3 ps)
+
+Second review of the plan
+=========================
+
+A second reading of the plan against the requirements gave three more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 20 8
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - Revision b0. A load leaves 0x1234 on the output of bank 5's SRAM, which holds until that SRAM is read again. A backward permute follows with lane 5 of beat 0 inactive, and lane 0 reads register 5. The ECO gates the staging term with the valid bit, but if the bank's output were a 2 to 1 choice between the staging register and the SRAM, the gated term would select the SRAM and lane 0 would get 0x1234 instead of zero.
+     - serious
+     - None needed in the design. The bank's output is an AND-OR of the staging register and both SRAMs, each with its own registered term (``stage_read``, ``sram_lo_read``, ``sram_hi_read``), and a permute pass sets no SRAM term, so the gated term gives zero. The Specification now states this under Provisions for revision b0.
+     - ``+test=permutes`` (this sequence on the lower and the upper SRAM, and a forward permute that targets no register 5; a0 returns the register's old word). Revision b0 is emulated by force on the a0 RTL in the testbench runs outside sign-off (``tb/extra_runs.sh``), which also checks that no SRAM term is set beside a staging read. Sign-off of revision b0 once its netlist exists.
+     - a0 bench passes. b0 emulation passes every case; a 2 to 1 variant of the return select fails it with 0x1234 in lane 0. b0 netlist planned
+   * - A permute with a nonzero ``req_offset``. The port table adds the offset to every lane's address, while the permute formulas in the Interface (Operations) named the register by ``addr[i]/4 mod 32``, without it. A requester reading the formulas would send permutes whose lanes land in other registers.
+     - minor
+     - The register is bits 4:0 of the lane's dword, ``(addr[15:2] + offset[15:2]) mod 32``, with each beat's own offset, in both directions. The RTL and the reference model already did this. The Interface now states it once, under Permutes, with an example, and the Operations table refers to the dword.
+     - ``+test=permutes`` (forward and backward permutes with offsets whose bits 1:0 are set and differ between the beats, chosen so that leaving the offset out or adding before the shift picks another register for every lane), and the random permutes of every run
+     - Fixed in the documents. Bench passes
+   * - Permute A's beat 0, permute B's beat 0, then A's beat 1. There is one set of staging registers and one saved beat 0, so B's beat 0 takes A's place and A returns wrong data without any error at the ports.
+     - serious
+     - The Interface (Rules for the requester) requires the next beat accepted after a permute's beat 0 to be its beat 1 with the same ``req_op``, idle cycles allowed, and lists the interleave among the shared-resource outcomes as a violation with undefined data and no hang. ``req_tag`` may differ between the two beats, because each return carries its own beat's tag. The testbench checks the rule at the ports with two assertions on every accepted beat.
+     - Request checks in every bench run (off only across the cases' deliberate violations). ``+test=interleave +check_violations`` (outside sign-off's list) stops on B's beat 0
+     - Bench passes with the checks in. The checks fire on the interleave
+
+Review of the column change
+===========================
+
+The change above was reviewed as the plan was, by working cases through it. The
+first proposal sent the returns by group too, with one E7 register per group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 20 8
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - Returns by group move the return's run between the columns into the lane strip as well. With the request's, that is (706 + 512) x 111 um, about 135,000 um, on top of the strip's own use of 45% of its derated horizontal track, about 90% in all.
+     - serious
+     - Returns stay by side and the top's E7 merges each side's two groups in its channel, about 57,000 um of a channel's 117,000. Only the request goes by column, about 78,000 um in the strip.
+     - Global route of ``lds_lane`` and ``lds_top``
+     - fixed, route pending
+   * - Four 512-bit E7 registers on the ungated clock raise the flops clocked at idle from about 13% to 18% of the block's, against the 15% idle power limit.
+     - serious
+     - Fixed by the row above: E7 stays at two registers of 512.
+     - Idle power from the workload run
+     - fixed
+   * - A 34 um strip gives 51.6% on rows (122 rows), not 50%, because the first estimate divided by the outline.
+     - serious
+     - The strip is 35 um (125 rows), the bank groups are 102.5 um and the port band 8.7 um, so the top stays 210 x 273 um.
+     - Utilization of ``lds_lane`` at placement
+     - fixed, measured at placement
+   * - The bank group changes too: its band is 1.5 um shorter and its placement figures must be made again.
+     - minor
+     - The bank group is placed again at 99 x 102.5 um.
+     - Placement of ``lds_bank_group``
+     - done with the bank group's run
+   * - The M7 figure for nets crossing the strip left out the top's M7 straps, which leave about 85% of M7 free. The 1,412 crossing nets take about 51% of the free M7 over the strip, and the 1,351 port nets about 48% over groups 2 and 3. The global router also gave M7 over the partitions no capacity.
+     - minor
+     - Figures corrected here. The top's global router gets M8 in its range at zero capacity, so that it no longer blocks M7 over the partitions, and detailed routing stops at M7.
+     - Global route of ``lds_top``
+     - route pending
+   * - E3 is 779 flops per group, not 852, and the E7 OR stays in the top.
+     - minor
+     - Figures corrected in the Specification.
+     - Synthesis cell counts
+     - fixed

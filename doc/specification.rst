@@ -52,13 +52,16 @@ are a black box and a model that ORs written data into the word and makes its
 output unknown when idle, so the project keeps its own model, held to the
 Liberty pins.
 
-Groups 0 and 1 form side ``g01`` and groups 2 and 3 side ``g23``. The lane
-partition sends one copy of each pass to each side (``xbar_req_g01_*`` and
-``xbar_req_g23_*``), and the top slices each side's bus into per-group
-registers at E3. Each group registers its slice at E4, reads or writes an SRAM
-or a staging register at E5, and selects each lane's return at E6. The top ORs
-the two groups of a side at E7, and the lane partition ORs the two sides and
-merges the passes of a beat at E8.
+Groups 0 and 1 lie north of the lane partition and form side ``g01``, groups 2
+and 3 lie south and form side ``g23``. Groups 0 and 2 form the west column
+``g02`` and groups 1 and 3 the east column ``g13``. The lane partition sends one
+copy of each pass to each column (``xbar_req_g02_*`` and ``xbar_req_g13_*``),
+and the top slices each column's bus into per-group registers at E3. Each group
+registers its slice at E4, reads or writes an SRAM or a staging register at E5,
+and selects each lane's return at E6. The top ORs the two groups of a side at
+E7, and the lane partition ORs the two sides and merges the passes of a beat at
+E8. Why the request goes by column and the return by side is explained under
+Pins.
 
 Pipeline
 --------
@@ -90,12 +93,12 @@ merge before E8.
      - Offset add, bank and row split
    * - E2
      - lane
-     - Pass, one copy per side
+     - Pass, one copy per column
      - ``clk`` for control fields, ``clk_stage`` for data fields
-     - Leaders, served lanes, pending update, lane per bank, per-side fields
+     - Leaders, served lanes, pending update, lane per bank, per-column fields
    * - E3
      - top
-     - Per-group request (slice of the side bus)
+     - Per-group request (slice of the column bus)
      - ``clk``, data with a register-level gate on the group's enable
      - Wire from the lane edge
    * - E4
@@ -143,7 +146,7 @@ no skid buffer.
 A permute's beat 0 passes through like a one-pass beat and leaves its per-lane
 bank numbers, mask and tag in a saved register on ``clk_stage``. Beat 1 is held
 in E1 for its write pass and the two read passes. Each permute pass sets both
-group enables of both sides, and all four groups see it.
+group enables of both columns, and all four groups see it.
 
 Sizes and margins
 =================
@@ -228,7 +231,7 @@ those are marked as estimates.
      - 1,020
    * - Saved permute beat 0 and sequence state, estimate
      - 108
-   * - E2 pass, two sides (84 control and 768 data bits each)
+   * - E2 pass, two columns (84 control and 768 data bits each)
      - 1,704
    * - Return tracking from E3 to E7, estimate
      - 140
@@ -367,17 +370,17 @@ has *L* / 0.072 slots on M3 and *L* / 0.096 on M5. A 99 um edge thus has 1,375 +
      -
      -
    * - Lane, north edge (210 um)
-     - side ``g01`` 1,364, ``ret_*`` 538, clocks, reset, scan and the two status outputs 71
-     - 1,973
+     - columns ``g02`` and ``g13``: shared fields 1,412 and the north groups' fields 146, each under its column; side ``g01`` return 512
+     - 2,070
      - 5,103
-     - 39%
-     - 40.5% (2,068 pins) (placement)
+     - 41%
+     - 2,070 pins, each within 1.0 um of its wanted place (floorplan)
    * - Lane, south edge (210 um)
-     - side ``g23`` 1,364, ``req_*`` inputs 812, ``req_ready``
-     - 2,177
+     - the south groups' fields 146, side ``g23`` return 512, ``req_*`` inputs 812, ``req_ready``, ``ret_*`` 538, clocks, reset, scan and the two status outputs 71
+     - 2,080
      - 5,103
-     - 43%
-     - 40.8% (2,082 pins) (placement)
+     - 41%
+     - 2,080 pins, each within 1.0 um of its wanted place (floorplan)
    * - Top, south edge (210 um)
      - ``req_*`` and ``ret_*`` 1,351, ``clk``, ``rst_n``, scan 176, ``scan_en``, ``test_mode``
      - 1,531
@@ -391,12 +394,31 @@ has *L* / 0.072 slots on M3 and *L* / 0.096 on M5. A 99 um edge thus has 1,375 +
      -
      -
 
-A side of the lane partition carries 852 request pins (84 control, 768 data) and
-512 return pins. The request inputs stay on the south edge because their top
-wire feeds the multi-pass flag. The return outputs go to the north edge to
-balance the two edges, and their nets cross the strip on M7. The band edge of
-a bank group is the fullest at 54%, a little above the half that we aim for on
-the lane, so its pin placement is checked at the first floorplan.
+A column copy carries 852 request pins: 706 that both of its groups take (row,
+data, return bank, ``first`` and ``ret_stage``) and 73 of each group's own
+(group and bank enables, lane per bank, return enables). Group 2 is group 0
+mirrored north to south, so each signal's pin has the same x on both groups of
+a column. Each copy's shared pins therefore go on the north edge right under
+their column, from where a net rises to group 0 or 1 and crosses the strip on
+the top's M7 to group 2 or 3, with no run along a channel. Each group's own pins
+go on the edge that faces it. A side's return bus goes on the edge that faces
+the side, lane by lane along the whole edge, since the top's E7 merges the two
+groups of the side in its channel. The request and return ports stay on the
+south edge because the request's top wire feeds the multi-pass flag. The band
+edge of a bank group is the fullest at 54%, a little above the half that we aim
+for on the lane.
+
+The request goes by column and the return by side for the top's channels. A
+copy per side, as first planned, left each channel with about 103,000 um of
+wire along it for one copy of the request and the side's return, against
+about 117,000 um of M2, M4 and M6 track after the global router's adjustment,
+and the top's first global route overflowed (runs, Top through placement). Each
+bit needed at the west column's x and at the east column's, 110.88 um apart,
+costs that length once. By column the request's 706 bits pay it once, inside
+the lane partition's 35 um strip, and each channel keeps only its side's return
+(512 x 111 um, about 57,000 um). A return by group as well would have moved
+another 57,000 um into the strip and left four 512-bit E7 registers clocked at
+idle.
 
 Floorplan
 =========
@@ -461,8 +483,8 @@ them.
 Lane partition
 --------------
 
-The lane partition is 210 x 31 um, sized from its register count for 50%
-utilization (see Cells and area). Its pins are split between its north and
+The lane partition is 210 x 35 um, sized for 50% utilization from the cell area
+of its placed and repaired netlist (56.7% of 111 rows at 31 um, so 125 rows). Its pins are split between its north and
 south edges as given in Pins.
 
 Layers
@@ -931,6 +953,12 @@ frozen, so revision a0 is built for it:
 - The nets ``stage_we_q`` (each bank's staging write enable, E4),
   ``perm_first_q`` (the permute's first-beat strobe, E4) and ``stage_read``
   (each bank's staging select term, E5) keep their names in the netlist.
+- A bank's output is an AND-OR of the staging register and its two SRAMs, each
+  with its own registered term (``stage_read``, ``sram_lo_read`` and
+  ``sram_hi_read``), and a permute pass sets no SRAM term. Gating
+  ``stage_read`` therefore gives zero. A 2 to 1 choice between the staging
+  register and the SRAM would instead pass the SRAM's last read word, which
+  holds until the next read.
 - The group's control registers sit on a leaf with no register-level gate, so
   the new valid flops join an existing leaf and an existing scan chain.
 - Every permute beat and read pass opens all four group gates, whether or not

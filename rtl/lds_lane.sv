@@ -1,7 +1,7 @@
 // Lane partition of the shared memory. It takes one beat of 16 lanes a cycle, splits a
 // beat whose lanes conflict on a bank into back-to-back passes, broadcasts each pass to
-// both sides of bank groups and merges the returned data into one return per beat at
-// fixed latency. Request registers, control and returns run on clk, the address stage
+// both columns of bank groups and merges the two sides' returned data into one return
+// per beat at fixed latency. Request registers, control and returns run on clk, the address stage
 // and the pass data on clk_stage, which the top gates from stage_busy.
 
 module lds_lane
@@ -30,28 +30,28 @@ module lds_lane
   output logic [LANES*DATA_BITS-1:0]           ret_data,
   output logic                                 stage_busy,
   output logic                                 replay_pass,
-  output logic [1:0]                           xbar_req_g01_group_en,
-  output logic                                 xbar_req_g01_first,
-  output logic [15:0]                          xbar_req_g01_bank_en,
-  output logic [15:0]                          xbar_req_g01_bank_we,
-  output logic [15:0]                          xbar_req_g01_stage_we,
-  output logic [31:0]                          xbar_req_g01_ret_en,
-  output logic                                 xbar_req_g01_ret_stage,
-  output logic [63:0]                          xbar_req_g01_bank_lane,
-  output logic [LANES*ROW_BITS-1:0]            xbar_req_g01_row,
-  output logic [LANES*DATA_BITS-1:0]           xbar_req_g01_data,
-  output logic [LANES*BANK_IN_GROUP_BITS-1:0]  xbar_req_g01_ret_bank,
-  output logic [1:0]                           xbar_req_g23_group_en,
-  output logic                                 xbar_req_g23_first,
-  output logic [15:0]                          xbar_req_g23_bank_en,
-  output logic [15:0]                          xbar_req_g23_bank_we,
-  output logic [15:0]                          xbar_req_g23_stage_we,
-  output logic [31:0]                          xbar_req_g23_ret_en,
-  output logic                                 xbar_req_g23_ret_stage,
-  output logic [63:0]                          xbar_req_g23_bank_lane,
-  output logic [LANES*ROW_BITS-1:0]            xbar_req_g23_row,
-  output logic [LANES*DATA_BITS-1:0]           xbar_req_g23_data,
-  output logic [LANES*BANK_IN_GROUP_BITS-1:0]  xbar_req_g23_ret_bank,
+  output logic [1:0]                           xbar_req_g02_group_en,
+  output logic                                 xbar_req_g02_first,
+  output logic [15:0]                          xbar_req_g02_bank_en,
+  output logic [15:0]                          xbar_req_g02_bank_we,
+  output logic [15:0]                          xbar_req_g02_stage_we,
+  output logic [31:0]                          xbar_req_g02_ret_en,
+  output logic                                 xbar_req_g02_ret_stage,
+  output logic [63:0]                          xbar_req_g02_bank_lane,
+  output logic [LANES*ROW_BITS-1:0]            xbar_req_g02_row,
+  output logic [LANES*DATA_BITS-1:0]           xbar_req_g02_data,
+  output logic [LANES*BANK_IN_GROUP_BITS-1:0]  xbar_req_g02_ret_bank,
+  output logic [1:0]                           xbar_req_g13_group_en,
+  output logic                                 xbar_req_g13_first,
+  output logic [15:0]                          xbar_req_g13_bank_en,
+  output logic [15:0]                          xbar_req_g13_bank_we,
+  output logic [15:0]                          xbar_req_g13_stage_we,
+  output logic [31:0]                          xbar_req_g13_ret_en,
+  output logic                                 xbar_req_g13_ret_stage,
+  output logic [63:0]                          xbar_req_g13_bank_lane,
+  output logic [LANES*ROW_BITS-1:0]            xbar_req_g13_row,
+  output logic [LANES*DATA_BITS-1:0]           xbar_req_g13_data,
+  output logic [LANES*BANK_IN_GROUP_BITS-1:0]  xbar_req_g13_ret_bank,
   input  logic [LANES*DATA_BITS-1:0]           xbar_ret_g01_data,
   input  logic [LANES*DATA_BITS-1:0]           xbar_ret_g23_data
 );
@@ -179,9 +179,9 @@ module lds_lane
   logic                              pass_ret_stage;
   logic [BANKS*LANE_INDEX_BITS-1:0]  pass_bank_lane;
   logic [LANES*BANK_IN_GROUP_BITS-1:0]                pass_ret_bank;
-  logic [1:0]                        side_beat;
-  logic [1:0]                        side_write;
-  logic [1:0]                        side_return;
+  logic [1:0]                        column_beat;
+  logic [1:0]                        column_write;
+  logic [1:0]                        column_return;
   logic                              track_valid;
   logic                              track_first;
   logic                              track_last;
@@ -223,9 +223,9 @@ module lds_lane
     .pass_ret_stage (pass_ret_stage),
     .pass_bank_lane (pass_bank_lane),
     .pass_ret_bank  (pass_ret_bank),
-    .side_beat      (side_beat),
-    .side_write     (side_write),
-    .side_return    (side_return),
+    .column_beat      (column_beat),
+    .column_write     (column_write),
+    .column_return    (column_return),
     .track_valid    (track_valid),
     .track_first    (track_first),
     .track_last     (track_last),
@@ -234,68 +234,68 @@ module lds_lane
     .track_mask     (track_mask)
   );
 
-  // E2 broadcast, groups 0 and 1
-  lds_lane_broadcast u_broadcast_g01 (
+  // E2 broadcast, west column, groups 0 and 2
+  lds_lane_broadcast u_broadcast_g02 (
     .clk                (clk),
     .clk_stage          (clk_stage),
     .rst_n              (rst_n_q),
-    .beat_load          (side_beat[0]),
-    .write_load         (side_write[0]),
-    .return_load        (side_return[0]),
-    .group_en           (pass_group_en[1:0]),
+    .beat_load          (column_beat[0]),
+    .write_load         (column_write[0]),
+    .return_load        (column_return[0]),
+    .group_en           ({pass_group_en[2], pass_group_en[0]}),
     .first              (pass_first),
-    .bank_en            (pass_bank_en[15:0]),
-    .bank_we            (pass_bank_we[15:0]),
-    .stage_we           (pass_stage_we[15:0]),
-    .ret_en             (pass_ret_en[31:0]),
+    .bank_en            ({pass_bank_en[23:16], pass_bank_en[7:0]}),
+    .bank_we            ({pass_bank_we[23:16], pass_bank_we[7:0]}),
+    .stage_we           ({pass_stage_we[23:16], pass_stage_we[7:0]}),
+    .ret_en             ({pass_ret_en[47:32], pass_ret_en[15:0]}),
     .ret_stage          (pass_ret_stage),
-    .bank_lane          (pass_bank_lane[63:0]),
+    .bank_lane          ({pass_bank_lane[95:64], pass_bank_lane[31:0]}),
     .row                (e1_row),
     .data               (e1_data),
     .ret_bank           (pass_ret_bank),
-    .xbar_req_group_en  (xbar_req_g01_group_en),
-    .xbar_req_first     (xbar_req_g01_first),
-    .xbar_req_bank_en   (xbar_req_g01_bank_en),
-    .xbar_req_bank_we   (xbar_req_g01_bank_we),
-    .xbar_req_stage_we  (xbar_req_g01_stage_we),
-    .xbar_req_ret_en    (xbar_req_g01_ret_en),
-    .xbar_req_ret_stage (xbar_req_g01_ret_stage),
-    .xbar_req_bank_lane (xbar_req_g01_bank_lane),
-    .xbar_req_row       (xbar_req_g01_row),
-    .xbar_req_data      (xbar_req_g01_data),
-    .xbar_req_ret_bank  (xbar_req_g01_ret_bank)
+    .xbar_req_group_en  (xbar_req_g02_group_en),
+    .xbar_req_first     (xbar_req_g02_first),
+    .xbar_req_bank_en   (xbar_req_g02_bank_en),
+    .xbar_req_bank_we   (xbar_req_g02_bank_we),
+    .xbar_req_stage_we  (xbar_req_g02_stage_we),
+    .xbar_req_ret_en    (xbar_req_g02_ret_en),
+    .xbar_req_ret_stage (xbar_req_g02_ret_stage),
+    .xbar_req_bank_lane (xbar_req_g02_bank_lane),
+    .xbar_req_row       (xbar_req_g02_row),
+    .xbar_req_data      (xbar_req_g02_data),
+    .xbar_req_ret_bank  (xbar_req_g02_ret_bank)
   );
 
-  // E2 broadcast, groups 2 and 3
-  lds_lane_broadcast u_broadcast_g23 (
+  // E2 broadcast, east column, groups 1 and 3
+  lds_lane_broadcast u_broadcast_g13 (
     .clk                (clk),
     .clk_stage          (clk_stage),
     .rst_n              (rst_n_q),
-    .beat_load          (side_beat[1]),
-    .write_load         (side_write[1]),
-    .return_load        (side_return[1]),
-    .group_en           (pass_group_en[3:2]),
+    .beat_load          (column_beat[1]),
+    .write_load         (column_write[1]),
+    .return_load        (column_return[1]),
+    .group_en           ({pass_group_en[3], pass_group_en[1]}),
     .first              (pass_first),
-    .bank_en            (pass_bank_en[31:16]),
-    .bank_we            (pass_bank_we[31:16]),
-    .stage_we           (pass_stage_we[31:16]),
-    .ret_en             (pass_ret_en[63:32]),
+    .bank_en            ({pass_bank_en[31:24], pass_bank_en[15:8]}),
+    .bank_we            ({pass_bank_we[31:24], pass_bank_we[15:8]}),
+    .stage_we           ({pass_stage_we[31:24], pass_stage_we[15:8]}),
+    .ret_en             ({pass_ret_en[63:48], pass_ret_en[31:16]}),
     .ret_stage          (pass_ret_stage),
-    .bank_lane          (pass_bank_lane[127:64]),
+    .bank_lane          ({pass_bank_lane[127:96], pass_bank_lane[63:32]}),
     .row                (e1_row),
     .data               (e1_data),
     .ret_bank           (pass_ret_bank),
-    .xbar_req_group_en  (xbar_req_g23_group_en),
-    .xbar_req_first     (xbar_req_g23_first),
-    .xbar_req_bank_en   (xbar_req_g23_bank_en),
-    .xbar_req_bank_we   (xbar_req_g23_bank_we),
-    .xbar_req_stage_we  (xbar_req_g23_stage_we),
-    .xbar_req_ret_en    (xbar_req_g23_ret_en),
-    .xbar_req_ret_stage (xbar_req_g23_ret_stage),
-    .xbar_req_bank_lane (xbar_req_g23_bank_lane),
-    .xbar_req_row       (xbar_req_g23_row),
-    .xbar_req_data      (xbar_req_g23_data),
-    .xbar_req_ret_bank  (xbar_req_g23_ret_bank)
+    .xbar_req_group_en  (xbar_req_g13_group_en),
+    .xbar_req_first     (xbar_req_g13_first),
+    .xbar_req_bank_en   (xbar_req_g13_bank_en),
+    .xbar_req_bank_we   (xbar_req_g13_bank_we),
+    .xbar_req_stage_we  (xbar_req_g13_stage_we),
+    .xbar_req_ret_en    (xbar_req_g13_ret_en),
+    .xbar_req_ret_stage (xbar_req_g13_ret_stage),
+    .xbar_req_bank_lane (xbar_req_g13_bank_lane),
+    .xbar_req_row       (xbar_req_g13_row),
+    .xbar_req_data      (xbar_req_g13_data),
+    .xbar_req_ret_bank  (xbar_req_g13_ret_bank)
   );
 
   // E8 return

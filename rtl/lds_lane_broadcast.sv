@@ -1,6 +1,7 @@
-// Pass registers (E2) for the two bank groups of one side. Control fields load every
+// Pass registers (E2) for the two bank groups of one column. Control fields load every
 // cycle on the ungated clock, data fields load on the staging clock when a pass can reach
-// this side. The partition holds one copy for each side.
+// this column. The partition holds one copy for each column, so that each copy's pins
+// sit on the column's own stretch of the strip.
 
 module lds_lane_broadcast
   import lds_pkg::*;

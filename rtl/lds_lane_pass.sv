@@ -40,9 +40,9 @@ module lds_lane_pass
   output logic                                 pass_ret_stage,
   output logic [BANKS*LANE_INDEX_BITS-1:0]     pass_bank_lane,
   output logic [LANES*BANK_IN_GROUP_BITS-1:0]  pass_ret_bank,
-  output logic [1:0]                           side_beat,
-  output logic [1:0]                           side_write,
-  output logic [1:0]                           side_return,
+  output logic [1:0]                           column_beat,
+  output logic [1:0]                           column_write,
+  output logic [1:0]                           column_return,
   output logic                                 track_valid,
   output logic                                 track_first,
   output logic                                 track_last,
@@ -189,21 +189,22 @@ module lds_lane_pass
     end
   end
 
-  // Data register enables by side. A load or store lane still pending on a side covers
-  // every pass that can reach that side's groups, and comes straight from the pending
-  // register, so the enables stay off the pending loop.
-  logic [1:0] side_pending;
+  // Data register enables by column. A load or store lane still pending on a column
+  // covers every pass that can reach that column's groups, and comes straight from the
+  // pending register, so the enables stay off the pending loop. Bank bit 3 is the low bit
+  // of the group, which is the column (groups 0 and 2 west, 1 and 3 east).
+  logic [1:0] column_pending;
 
   always_comb begin
-    side_pending = '0;
+    column_pending = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      side_pending[e1_bank[BANK_INDEX_BITS*lane+BANK_INDEX_BITS-1]] |= pending[lane];
+      column_pending[e1_bank[BANK_INDEX_BITS*lane+BANK_IN_GROUP_BITS]] |= pending[lane];
     end
   end
 
-  assign side_beat = side_pending | {2{permute_beat}};
-  assign side_write = (side_pending & {2{store}}) | {2{permute_beat}};
-  assign side_return = (side_pending & {2{load}}) | {2{read_pass}};
+  assign column_beat = column_pending | {2{permute_beat}};
+  assign column_write = (column_pending & {2{store}}) | {2{permute_beat}};
+  assign column_return = (column_pending & {2{load}}) | {2{read_pass}};
 
   // return tracking
   assign track_valid = (e1_valid & load) | read_pass;

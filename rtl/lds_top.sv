@@ -83,30 +83,30 @@ module lds_top
   assign req_ready = lane_req_ready & core_sync_n;
   assign beat_accepted = req_valid & req_ready;
 
-  // lane side buses
-  logic [1:0]                        xbar_req_g01_group_en;
-  logic                              xbar_req_g01_first;
-  logic [2*BANKS_PER_GROUP-1:0]      xbar_req_g01_bank_en;
-  logic [2*BANKS_PER_GROUP-1:0]      xbar_req_g01_bank_we;
-  logic [2*BANKS_PER_GROUP-1:0]      xbar_req_g01_stage_we;
-  logic [2*LANES-1:0]                xbar_req_g01_ret_en;
-  logic                              xbar_req_g01_ret_stage;
-  logic [2*BANKS_PER_GROUP*4-1:0]    xbar_req_g01_bank_lane;
-  logic [LANES*ROW_BITS-1:0]         xbar_req_g01_row;
-  logic [LANES*DATA_BITS-1:0]        xbar_req_g01_data;
-  logic [LANES*3-1:0]                xbar_req_g01_ret_bank;
+  // lane column buses, groups 0 and 2 west, 1 and 3 east
+  logic [1:0]                        xbar_req_g02_group_en;
+  logic                              xbar_req_g02_first;
+  logic [2*BANKS_PER_GROUP-1:0]      xbar_req_g02_bank_en;
+  logic [2*BANKS_PER_GROUP-1:0]      xbar_req_g02_bank_we;
+  logic [2*BANKS_PER_GROUP-1:0]      xbar_req_g02_stage_we;
+  logic [2*LANES-1:0]                xbar_req_g02_ret_en;
+  logic                              xbar_req_g02_ret_stage;
+  logic [2*BANKS_PER_GROUP*4-1:0]    xbar_req_g02_bank_lane;
+  logic [LANES*ROW_BITS-1:0]         xbar_req_g02_row;
+  logic [LANES*DATA_BITS-1:0]        xbar_req_g02_data;
+  logic [LANES*3-1:0]                xbar_req_g02_ret_bank;
 
-  logic [1:0]                        xbar_req_g23_group_en;
-  logic                              xbar_req_g23_first;
-  logic [2*BANKS_PER_GROUP-1:0]      xbar_req_g23_bank_en;
-  logic [2*BANKS_PER_GROUP-1:0]      xbar_req_g23_bank_we;
-  logic [2*BANKS_PER_GROUP-1:0]      xbar_req_g23_stage_we;
-  logic [2*LANES-1:0]                xbar_req_g23_ret_en;
-  logic                              xbar_req_g23_ret_stage;
-  logic [2*BANKS_PER_GROUP*4-1:0]    xbar_req_g23_bank_lane;
-  logic [LANES*ROW_BITS-1:0]         xbar_req_g23_row;
-  logic [LANES*DATA_BITS-1:0]        xbar_req_g23_data;
-  logic [LANES*3-1:0]                xbar_req_g23_ret_bank;
+  logic [1:0]                        xbar_req_g13_group_en;
+  logic                              xbar_req_g13_first;
+  logic [2*BANKS_PER_GROUP-1:0]      xbar_req_g13_bank_en;
+  logic [2*BANKS_PER_GROUP-1:0]      xbar_req_g13_bank_we;
+  logic [2*BANKS_PER_GROUP-1:0]      xbar_req_g13_stage_we;
+  logic [2*LANES-1:0]                xbar_req_g13_ret_en;
+  logic                              xbar_req_g13_ret_stage;
+  logic [2*BANKS_PER_GROUP*4-1:0]    xbar_req_g13_bank_lane;
+  logic [LANES*ROW_BITS-1:0]         xbar_req_g13_row;
+  logic [LANES*DATA_BITS-1:0]        xbar_req_g13_data;
+  logic [LANES*3-1:0]                xbar_req_g13_ret_bank;
 
   logic [LANES*DATA_BITS-1:0]        xbar_ret_g01_data;
   logic [LANES*DATA_BITS-1:0]        xbar_ret_g23_data;
@@ -161,28 +161,28 @@ module lds_top
     .ret_data               (ret_data),
     .stage_busy             (stage_busy),
     .replay_pass            (replay_pass),
-    .xbar_req_g01_group_en  (xbar_req_g01_group_en),
-    .xbar_req_g01_first     (xbar_req_g01_first),
-    .xbar_req_g01_bank_en   (xbar_req_g01_bank_en),
-    .xbar_req_g01_bank_we   (xbar_req_g01_bank_we),
-    .xbar_req_g01_stage_we  (xbar_req_g01_stage_we),
-    .xbar_req_g01_ret_en    (xbar_req_g01_ret_en),
-    .xbar_req_g01_ret_stage (xbar_req_g01_ret_stage),
-    .xbar_req_g01_bank_lane (xbar_req_g01_bank_lane),
-    .xbar_req_g01_row       (xbar_req_g01_row),
-    .xbar_req_g01_data      (xbar_req_g01_data),
-    .xbar_req_g01_ret_bank  (xbar_req_g01_ret_bank),
-    .xbar_req_g23_group_en  (xbar_req_g23_group_en),
-    .xbar_req_g23_first     (xbar_req_g23_first),
-    .xbar_req_g23_bank_en   (xbar_req_g23_bank_en),
-    .xbar_req_g23_bank_we   (xbar_req_g23_bank_we),
-    .xbar_req_g23_stage_we  (xbar_req_g23_stage_we),
-    .xbar_req_g23_ret_en    (xbar_req_g23_ret_en),
-    .xbar_req_g23_ret_stage (xbar_req_g23_ret_stage),
-    .xbar_req_g23_bank_lane (xbar_req_g23_bank_lane),
-    .xbar_req_g23_row       (xbar_req_g23_row),
-    .xbar_req_g23_data      (xbar_req_g23_data),
-    .xbar_req_g23_ret_bank  (xbar_req_g23_ret_bank),
+    .xbar_req_g02_group_en  (xbar_req_g02_group_en),
+    .xbar_req_g02_first     (xbar_req_g02_first),
+    .xbar_req_g02_bank_en   (xbar_req_g02_bank_en),
+    .xbar_req_g02_bank_we   (xbar_req_g02_bank_we),
+    .xbar_req_g02_stage_we  (xbar_req_g02_stage_we),
+    .xbar_req_g02_ret_en    (xbar_req_g02_ret_en),
+    .xbar_req_g02_ret_stage (xbar_req_g02_ret_stage),
+    .xbar_req_g02_bank_lane (xbar_req_g02_bank_lane),
+    .xbar_req_g02_row       (xbar_req_g02_row),
+    .xbar_req_g02_data      (xbar_req_g02_data),
+    .xbar_req_g02_ret_bank  (xbar_req_g02_ret_bank),
+    .xbar_req_g13_group_en  (xbar_req_g13_group_en),
+    .xbar_req_g13_first     (xbar_req_g13_first),
+    .xbar_req_g13_bank_en   (xbar_req_g13_bank_en),
+    .xbar_req_g13_bank_we   (xbar_req_g13_bank_we),
+    .xbar_req_g13_stage_we  (xbar_req_g13_stage_we),
+    .xbar_req_g13_ret_en    (xbar_req_g13_ret_en),
+    .xbar_req_g13_ret_stage (xbar_req_g13_ret_stage),
+    .xbar_req_g13_bank_lane (xbar_req_g13_bank_lane),
+    .xbar_req_g13_row       (xbar_req_g13_row),
+    .xbar_req_g13_data      (xbar_req_g13_data),
+    .xbar_req_g13_ret_bank  (xbar_req_g13_ret_bank),
     .xbar_ret_g01_data      (xbar_ret_g01_data),
     .xbar_ret_g23_data      (xbar_ret_g23_data)
   );
@@ -191,17 +191,17 @@ module lds_top
   lds_request_pipe u_request_pipe0 (
     .clk                (clk),
     .rst_n              (core_reset_q),
-    .valid              (xbar_req_g01_group_en[0]),
-    .first              (xbar_req_g01_first),
-    .bank_en            (xbar_req_g01_bank_en[0*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
-    .bank_we            (xbar_req_g01_bank_we[0*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
-    .stage_we           (xbar_req_g01_stage_we[0*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
-    .ret_en             (xbar_req_g01_ret_en[0*LANES +: LANES]),
-    .ret_stage          (xbar_req_g01_ret_stage),
-    .bank_lane          (xbar_req_g01_bank_lane[0*BANKS_PER_GROUP*4 +: BANKS_PER_GROUP*4]),
-    .row                (xbar_req_g01_row),
-    .data               (xbar_req_g01_data),
-    .ret_bank           (xbar_req_g01_ret_bank),
+    .valid              (xbar_req_g02_group_en[0]),
+    .first              (xbar_req_g02_first),
+    .bank_en            (xbar_req_g02_bank_en[0*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
+    .bank_we            (xbar_req_g02_bank_we[0*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
+    .stage_we           (xbar_req_g02_stage_we[0*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
+    .ret_en             (xbar_req_g02_ret_en[0*LANES +: LANES]),
+    .ret_stage          (xbar_req_g02_ret_stage),
+    .bank_lane          (xbar_req_g02_bank_lane[0*BANKS_PER_GROUP*4 +: BANKS_PER_GROUP*4]),
+    .row                (xbar_req_g02_row),
+    .data               (xbar_req_g02_data),
+    .ret_bank           (xbar_req_g02_ret_bank),
     .xbar_req_valid     (group_valid[0]),
     .xbar_req_first     (group_first[0]),
     .xbar_req_bank_en   (group_bank_en[0]),
@@ -218,17 +218,17 @@ module lds_top
   lds_request_pipe u_request_pipe1 (
     .clk                (clk),
     .rst_n              (core_reset_q),
-    .valid              (xbar_req_g01_group_en[1]),
-    .first              (xbar_req_g01_first),
-    .bank_en            (xbar_req_g01_bank_en[1*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
-    .bank_we            (xbar_req_g01_bank_we[1*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
-    .stage_we           (xbar_req_g01_stage_we[1*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
-    .ret_en             (xbar_req_g01_ret_en[1*LANES +: LANES]),
-    .ret_stage          (xbar_req_g01_ret_stage),
-    .bank_lane          (xbar_req_g01_bank_lane[1*BANKS_PER_GROUP*4 +: BANKS_PER_GROUP*4]),
-    .row                (xbar_req_g01_row),
-    .data               (xbar_req_g01_data),
-    .ret_bank           (xbar_req_g01_ret_bank),
+    .valid              (xbar_req_g13_group_en[0]),
+    .first              (xbar_req_g13_first),
+    .bank_en            (xbar_req_g13_bank_en[0*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
+    .bank_we            (xbar_req_g13_bank_we[0*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
+    .stage_we           (xbar_req_g13_stage_we[0*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
+    .ret_en             (xbar_req_g13_ret_en[0*LANES +: LANES]),
+    .ret_stage          (xbar_req_g13_ret_stage),
+    .bank_lane          (xbar_req_g13_bank_lane[0*BANKS_PER_GROUP*4 +: BANKS_PER_GROUP*4]),
+    .row                (xbar_req_g13_row),
+    .data               (xbar_req_g13_data),
+    .ret_bank           (xbar_req_g13_ret_bank),
     .xbar_req_valid     (group_valid[1]),
     .xbar_req_first     (group_first[1]),
     .xbar_req_bank_en   (group_bank_en[1]),
@@ -245,17 +245,17 @@ module lds_top
   lds_request_pipe u_request_pipe2 (
     .clk                (clk),
     .rst_n              (core_reset_q),
-    .valid              (xbar_req_g23_group_en[0]),
-    .first              (xbar_req_g23_first),
-    .bank_en            (xbar_req_g23_bank_en[0*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
-    .bank_we            (xbar_req_g23_bank_we[0*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
-    .stage_we           (xbar_req_g23_stage_we[0*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
-    .ret_en             (xbar_req_g23_ret_en[0*LANES +: LANES]),
-    .ret_stage          (xbar_req_g23_ret_stage),
-    .bank_lane          (xbar_req_g23_bank_lane[0*BANKS_PER_GROUP*4 +: BANKS_PER_GROUP*4]),
-    .row                (xbar_req_g23_row),
-    .data               (xbar_req_g23_data),
-    .ret_bank           (xbar_req_g23_ret_bank),
+    .valid              (xbar_req_g02_group_en[1]),
+    .first              (xbar_req_g02_first),
+    .bank_en            (xbar_req_g02_bank_en[1*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
+    .bank_we            (xbar_req_g02_bank_we[1*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
+    .stage_we           (xbar_req_g02_stage_we[1*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
+    .ret_en             (xbar_req_g02_ret_en[1*LANES +: LANES]),
+    .ret_stage          (xbar_req_g02_ret_stage),
+    .bank_lane          (xbar_req_g02_bank_lane[1*BANKS_PER_GROUP*4 +: BANKS_PER_GROUP*4]),
+    .row                (xbar_req_g02_row),
+    .data               (xbar_req_g02_data),
+    .ret_bank           (xbar_req_g02_ret_bank),
     .xbar_req_valid     (group_valid[2]),
     .xbar_req_first     (group_first[2]),
     .xbar_req_bank_en   (group_bank_en[2]),
@@ -272,17 +272,17 @@ module lds_top
   lds_request_pipe u_request_pipe3 (
     .clk                (clk),
     .rst_n              (core_reset_q),
-    .valid              (xbar_req_g23_group_en[1]),
-    .first              (xbar_req_g23_first),
-    .bank_en            (xbar_req_g23_bank_en[1*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
-    .bank_we            (xbar_req_g23_bank_we[1*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
-    .stage_we           (xbar_req_g23_stage_we[1*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
-    .ret_en             (xbar_req_g23_ret_en[1*LANES +: LANES]),
-    .ret_stage          (xbar_req_g23_ret_stage),
-    .bank_lane          (xbar_req_g23_bank_lane[1*BANKS_PER_GROUP*4 +: BANKS_PER_GROUP*4]),
-    .row                (xbar_req_g23_row),
-    .data               (xbar_req_g23_data),
-    .ret_bank           (xbar_req_g23_ret_bank),
+    .valid              (xbar_req_g13_group_en[1]),
+    .first              (xbar_req_g13_first),
+    .bank_en            (xbar_req_g13_bank_en[1*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
+    .bank_we            (xbar_req_g13_bank_we[1*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
+    .stage_we           (xbar_req_g13_stage_we[1*BANKS_PER_GROUP +: BANKS_PER_GROUP]),
+    .ret_en             (xbar_req_g13_ret_en[1*LANES +: LANES]),
+    .ret_stage          (xbar_req_g13_ret_stage),
+    .bank_lane          (xbar_req_g13_bank_lane[1*BANKS_PER_GROUP*4 +: BANKS_PER_GROUP*4]),
+    .row                (xbar_req_g13_row),
+    .data               (xbar_req_g13_data),
+    .ret_bank           (xbar_req_g13_ret_bank),
     .xbar_req_valid     (group_valid[3]),
     .xbar_req_first     (group_first[3]),
     .xbar_req_bank_en   (group_bank_en[3]),
@@ -302,7 +302,7 @@ module lds_top
     .rst_n         (core_reset_q),
     .core_sync_n   (core_sync_n),
     .force_on      (control_force_on),
-    .group_pass    ({xbar_req_g23_group_en, xbar_req_g01_group_en}),
+    .group_pass    ({xbar_req_g13_group_en[1], xbar_req_g02_group_en[1], xbar_req_g13_group_en[0], xbar_req_g02_group_en[0]}),
     .beat_accepted (beat_accepted),
     .stage_busy    (stage_busy),
     .en_group_q    (en_group),

@@ -39,7 +39,17 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Boundary electrical
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+#
+# The clock ports get no driving cell: the timing model written from this file would
+# count the cell's delay into every arc of the clock port, and the top drives them
+# from its own tree.
+set data_inputs [list]
+foreach port [all_inputs] {
+  if {[get_name $port] ni {clk clk_stage}} {
+    lappend data_inputs $port
+  }
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 
 # Each output drives up to about 50 um of the top's wire and one register or gate input.
 set_load 10 [all_outputs]

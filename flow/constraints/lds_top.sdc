@@ -114,9 +114,12 @@ if {$mode eq "flow"} {
 
 # Asynchronous resets
 #
-# rst_n and ring_rst_n assert the synchronizers' flops directly. They are bounded to 1 ns
-# from the pin, which keeps the release within a cycle of the pin, and have no hold check
+# rst_n and ring_rst_n assert the synchronizers' flops directly. Each arrives with its own
+# domain's clock at the pin, and the bound of 1 ns from the pin replaces the recovery
+# check, which keeps the release within a cycle of the pin. They have no hold check
 # because the synchronizer takes the release two edges later.
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

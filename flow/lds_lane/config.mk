@@ -12,12 +12,13 @@ export SDC_FILE = $(PROJECT_DIR)/flow/constraints/lds_lane.sdc
 
 # Floorplan
 #
-# The strip is 31 um tall and 209.952 um wide, the width of the top's rows (3,888
+# The strip is 35 um tall and 209.952 um wide, the width of the top's rows (3,888
 # sites), so that the top's macro placer finds it inside the core. Rows stop short of
-# the north and south edges by 0.54 um, so that pin stubs and the ends of the supply
-# straps stay apart, which leaves 111 rows of 208.224 um.
-export DIE_AREA = 0 0 209.952 31
-export CORE_AREA = 0.864 0.54 209.088 30.51
+# the north and south edges by at least 0.54 um, so that pin stubs and the ends of the
+# supply straps stay apart, which leaves 125 rows of 208.224 um. At 31 um the placed
+# strip was at 56.7%, and 125 rows bring the same cells to about 50%.
+export DIE_AREA = 0 0 209.952 35
+export CORE_AREA = 0.864 0.54 209.088 34.29
 export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -25,6 +26,14 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Clock tree
+#
+# The flow's repair after the tree is replaced by one that reads the SDC again, since the
+# port budgets follow the tree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_wires.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_repair.tcl
 
 # Scan chains by clock port, in proportion to the flops on each (2,427 on clk and 2,643
 # on clk_stage at the first synthesis), so that no chain mixes the ungated clock with

@@ -3,7 +3,8 @@
 LANE_REPORTS = $(PROJECT_DIR)/build/lds_lane/reports/asap7/lds_lane/base
 lane_orfs = $(call orfs,lds_lane) NUM_CORES=4
 
-.PHONY: synth-lane floorplan-lane place-lane repair-lane cts-lane route-lane pins-lane utilization-lane
+.PHONY: synth-lane floorplan-lane place-lane repair-lane cts-lane grt-lane route-lane final-lane
+.PHONY: pins-lane utilization-lane
 .PHONY: check-lane image-lane
 .PHONY: abstract-lane clean-lane
 
@@ -25,8 +26,15 @@ cts-lane:
 	$(lane_orfs) cts
 
 # Global routing, for congestion at the pins
-route-lane:
+grt-lane:
 	$(lane_orfs) grt
+
+# Detailed routing, then fill and the GDS
+route-lane:
+	$(lane_orfs) route
+
+final-lane:
+	$(lane_orfs) finish
 
 pins-lane:
 	$(lane_orfs) PIN_DENSITY_DB=3_place.odb PIN_DENSITY_REPORT=$(LANE_REPORTS)/pin_density.txt \
@@ -51,10 +59,12 @@ image-lane:
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/layout_image.py \
 	  $(PROJECT_DIR)/build/lds_lane/placed_boxes.txt $(PROJECT_DIR)/build/lds_lane/placed.png
 
-# The top reads the placed and repaired strip through one LEF and a Liberty view per
-# corner. Each view is written in a session of its own, since with both corners loaded
-# the fast view gets the slow corner's clock-to-output.
-lane_abstract = $(lane_orfs) ABSTRACT_SOURCE=3_6_place_repair_timing do-generate_abstract
+# The top reads the strip through one LEF and a Liberty view per corner, written from
+# the routed database (LANE_VIEW_SOURCE = 4_1_cts gives early views from the tree). Each
+# view is written in a session of its own, since with both corners loaded the fast view
+# gets the slow corner's clock-to-output.
+LANE_VIEW_SOURCE ?= 6_final
+lane_abstract = $(lane_orfs) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) do-generate_abstract
 
 abstract-lane:
 	$(lane_abstract) CORNERS=slow

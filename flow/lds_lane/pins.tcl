@@ -1,20 +1,18 @@
 # Lane partition pins, north and south edges only, on M3 and M5.
 #
-# Groups 0 and 1 lie north of the strip and groups 2 and 3 south, so each side's
-# crossbar pins go on its own edge. The request and return ports come from the die's
-# south edge. The request data and bits 11:0 of each lane's return data cross the strip
-# on the top's M7 to the north edge, which balances the two edges at about 2,070 pins
-# each.
+# The strip sends one request copy to each column of bank groups: copy g02 to groups 0
+# (north) and 2 (south) in the west column, copy g13 to groups 1 and 3 in the east
+# column. Group 2 is group 0 mirrored north to south, so a signal's pin has the same x
+# on both, and each copy goes on the north edge right under its column, where the
+# group's own pin for it lies. Its net reaches the north group's register in the channel
+# straight up and the south group's register across the strip on the top's M7, so no
+# request wire runs along a channel. The controls of one group go on the edge that faces
+# that group, and so does each side's merged return bus. The request and return ports
+# come from the die's south edge in the top's order, and every lane's address, the mask,
+# valid and op sit at the middle with the clocks, reset and scan.
 #
-# Along each edge, pins are grouped by lane, lanes 0 to 7 west of the centre and 8 to
-# 15 east of it, so that lane i sits above or below the bank groups' lane i. Bank b of a
-# side goes with lane b, which puts banks 0 to 7 over the west group and 8 to 15 over the
-# east one. Clocks, reset, test pins and pass-wide control sit at the centre, where the
-# root gates and the top's control registers are. So do every lane's address and the
-# mask, valid and op: the multi-pass flag compares all lanes' addresses from the port in
-# the accepting cycle, and spread along the edge they would cost the flag a wire across
-# the strip. The pins are spread evenly over every second track of M3 and M5 together,
-# keeping their order.
+# Each pin gets a wanted x, and the pins keep the order of their wanted x while they are
+# spread over every second track of M3 and M5 together.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -24,11 +22,18 @@ set die_right [$die xMax]
 set die_top [$die yMax]
 set die_bottom [$die yMin]
 set dbu [$block getDbUnitsPerMicron]
+set width [expr {double($die_right - $die_left) / $dbu}]
 
 # Pins keep 1 um from the corners and every second track free.
 set corner_keepout [expr {round(1.0 * $dbu)}]
 set pin_layers {M3 M5}
 set track_step 2
+
+# Bank group columns as the top places them: 99 um wide, the east one on the 0.144 um
+# grid of both pin layers nearest the core's east edge (210 um).
+set group_width 99.0
+set column_left [list 0.0 [expr {floor((210.0 - $group_width) / 0.144) * 0.144}]]
+set lane_width [expr {$group_width / 16}]
 
 proc bus_bits {name first count} {
   set bits {}
@@ -38,59 +43,109 @@ proc bus_bits {name first count} {
   return $bits
 }
 
-# per-lane pins of one side's crossbar
-proc crossbar_lane {side lane} {
-  set pins {}
-  lappend pins {*}[bus_bits xbar_req_${side}_row [expr {9 * $lane}] 9]
-  lappend pins {*}[bus_bits xbar_req_${side}_data [expr {32 * $lane}] 32]
-  lappend pins {*}[bus_bits xbar_req_${side}_ret_bank [expr {3 * $lane}] 3]
-  lappend pins "xbar_req_${side}_ret_en\[$lane\]" "xbar_req_${side}_ret_en\[[expr {16 + $lane}]\]"
-  lappend pins {*}[bus_bits xbar_req_${side}_bank_lane [expr {4 * $lane}] 4]
-  lappend pins "xbar_req_${side}_bank_en\[$lane\]" "xbar_req_${side}_bank_we\[$lane\]" \
-    "xbar_req_${side}_stage_we\[$lane\]"
-  lappend pins {*}[bus_bits xbar_ret_${side}_data [expr {32 * $lane}] 32]
-  return $pins
+# Pins spread evenly from left to right, as wanted positions
+proc spread {pins left right} {
+  set wanted {}
+  set count [llength $pins]
+  for {set k 0} {$k < $count} {incr k} {
+    lappend wanted [list [expr {$left + ($k + 0.5) * ($right - $left) / $count}] [lindex $pins $k]]
+  }
+  return $wanted
 }
 
-proc crossbar_centre {side} {
-  return [list xbar_req_${side}_group_en\[0\] xbar_req_${side}_group_en\[1\] \
-    xbar_req_${side}_first xbar_req_${side}_ret_stage]
+# A group's lane fields and bank controls, as the bank group places them: lane i's request
+# fields take the i-th sixteenth of the group's edge, bank b's controls sit near its
+# pocket, and the group-wide controls at the middle.
+proc lane_fields {copy slot lane left lane_width} {
+  set start [expr {$left + $lane * $lane_width}]
+  set end [expr {$start + $lane_width}]
+  if {$slot eq "shared"} {
+    set request [bus_bits xbar_req_${copy}_data [expr {32 * $lane}] 32]
+    lappend request {*}[bus_bits xbar_req_${copy}_row [expr {9 * $lane}] 9]
+    lappend request {*}[bus_bits xbar_req_${copy}_ret_bank [expr {3 * $lane}] 3]
+    return [spread $request $start [expr {$end - $lane_width / 45}]]
+  }
+  return [list [list [expr {$end - $lane_width / 90}] \
+    "xbar_req_${copy}_ret_en\[[expr {16 * $slot + $lane}]\]"]]
 }
 
-# north edge
-set north {}
+# A side's return bus, lane i in the i-th sixteenth of the strip, where the top's E7
+# register merges the two groups of the side
+proc return_fields {side width} {
+  set wanted {}
+  for {set lane 0} {$lane < 16} {incr lane} {
+    set start [expr {$lane * $width / 16}]
+    lappend wanted {*}[spread [bus_bits xbar_ret_${side}_data [expr {32 * $lane}] 32] \
+      $start [expr {$start + $width / 16}]]
+  }
+  return $wanted
+}
+
+proc bank_controls {copy slot bank left group_width} {
+  set x [expr {$left + ($bank + 0.5) * $group_width / 8}]
+  set wanted {}
+  set index [expr {8 * $slot + $bank}]
+  foreach pin [bus_bits xbar_req_${copy}_bank_lane [expr {4 * $index}] 4] {
+    lappend wanted [list $x $pin]
+  }
+  foreach port {bank_en bank_we stage_we} {
+    lappend wanted [list $x "xbar_req_${copy}_${port}\[$index\]"]
+  }
+  return $wanted
+}
+
+# north edge: both copies' shared fields, groups 0 and 1, and their side's return
+set north [return_fields g01 $width]
+foreach copy {g02 g13} left $column_left {
+  for {set lane 0} {$lane < 16} {incr lane} {
+    lappend north {*}[lane_fields $copy shared $lane $left $lane_width]
+    lappend north {*}[lane_fields $copy 0 $lane $left $lane_width]
+  }
+  for {set bank 0} {$bank < 8} {incr bank} {
+    lappend north {*}[bank_controls $copy 0 $bank $left $group_width]
+  }
+  set middle [expr {$left + $group_width / 2}]
+  foreach pin [list xbar_req_${copy}_group_en\[0\] xbar_req_${copy}_first xbar_req_${copy}_ret_stage] {
+    lappend north [list $middle $pin]
+  }
+}
+
+# south edge: groups 2 and 3, and their side's return
+set south [return_fields g23 $width]
+foreach copy {g02 g13} left $column_left {
+  for {set lane 0} {$lane < 16} {incr lane} {
+    lappend south {*}[lane_fields $copy 1 $lane $left $lane_width]
+  }
+  for {set bank 0} {$bank < 8} {incr bank} {
+    lappend south {*}[bank_controls $copy 1 $bank $left $group_width]
+  }
+  lappend south [list [expr {$left + $group_width / 2}] xbar_req_${copy}_group_en\[1\]]
+}
+
+# south edge: ports in the top's order, with the shared pins in its middle
+set port_centre [list {*}[bus_bits req_addr 0 128] {*}[bus_bits req_mask 0 8]]
+lappend port_centre req_valid req_ready {*}[bus_bits req_op 0 2] req_beat
+lappend port_centre {*}[bus_bits req_tag 0 8] {*}[bus_bits req_offset 0 16]
+lappend port_centre rst_n clk clk_stage scan_en test_mode stage_busy replay_pass
+lappend port_centre ret_valid ret_beat {*}[bus_bits ret_tag 0 8]
+lappend port_centre {*}[bus_bits req_mask 8 8] {*}[bus_bits req_addr 128 128]
+lappend port_centre {*}[bus_bits scan_in 0 32] {*}[bus_bits scan_out 0 32]
+set ports_south {}
 for {set lane 0} {$lane < 16} {incr lane} {
   if {$lane == 8} {
-    lappend north {*}[crossbar_centre g01]
+    lappend ports_south {*}$port_centre
   }
-  lappend north {*}[crossbar_lane g01 $lane]
-  lappend north {*}[bus_bits req_data [expr {32 * $lane}] 32]
-  lappend north {*}[bus_bits ret_data [expr {32 * $lane}] 12]
+  lappend ports_south {*}[bus_bits req_data [expr {32 * $lane}] 32]
+  lappend ports_south {*}[bus_bits ret_data [expr {32 * $lane}] 32] "ret_mask\[$lane\]"
 }
-
-# south edge
-set south_centre [crossbar_centre g23]
-lappend south_centre {*}[bus_bits scan_in 0 16] {*}[bus_bits scan_out 0 16]
-lappend south_centre {*}[bus_bits req_addr 0 128] {*}[bus_bits req_mask 0 8]
-lappend south_centre req_valid req_ready {*}[bus_bits req_op 0 2] req_beat
-lappend south_centre {*}[bus_bits req_tag 0 8] {*}[bus_bits req_offset 0 16]
-lappend south_centre rst_n scan_en clk clk_stage test_mode stage_busy replay_pass
-lappend south_centre ret_valid ret_beat {*}[bus_bits ret_tag 0 8]
-lappend south_centre {*}[bus_bits req_mask 8 8] {*}[bus_bits req_addr 128 128]
-lappend south_centre {*}[bus_bits scan_in 16 16] {*}[bus_bits scan_out 16 16]
-
-set south {}
-for {set lane 0} {$lane < 16} {incr lane} {
-  if {$lane == 8} {
-    lappend south {*}$south_centre
-  }
-  lappend south {*}[crossbar_lane g23 $lane]
-  lappend south {*}[bus_bits ret_data [expr {32 * $lane + 12}] 20]
-  lappend south "ret_mask\[$lane\]"
-}
+lappend south {*}[spread $ports_south 0.0 $width]
 
 # every pin once
-set listed [lsort [concat $north $south]]
+set listed {}
+foreach pin_x [concat $north $south] {
+  lappend listed [lindex $pin_x 1]
+}
+set listed [lsort $listed]
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
@@ -144,20 +199,47 @@ proc pin_size {layer_name length} {
   return [list $width $length]
 }
 
-proc place_edge {pins slots y length} {
-  set count [llength $pins]
+# Each pin takes the slot nearest its wanted x that keeps the order, first from the west,
+# then pushed back from the east where the edge runs out.
+proc place_edge {wanted slots y length} {
+  set wanted [lsort -real -index 0 $wanted]
+  set count [llength $wanted]
   set slot_count [llength $slots]
   if {$count > $slot_count} {
     utl::error FLW 703 "$count pins do not fit in $slot_count slots."
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set slot_x {}
+  foreach slot $slots {
+    lappend slot_x [expr {double([lindex $slot 0]) / $dbu}]
+  }
+  set chosen {}
+  set previous -1
+  foreach pin_x $wanted {
+    set nearest [lsearch -sorted -real -bisect $slot_x [lindex $pin_x 0]]
+    if {$nearest < 0} {
+      set nearest 0
+    } elseif {$nearest + 1 < $slot_count && [lindex $slot_x [expr {$nearest + 1}]] - [lindex $pin_x 0]
+        < [lindex $pin_x 0] - [lindex $slot_x $nearest]} {
+      incr nearest
+    }
+    set previous [expr {max($previous + 1, $nearest)}]
+    lappend chosen $previous
+  }
+  set next $slot_count
+  for {set k [expr {$count - 1}]} {$k >= 0} {incr k -1} {
+    set next [expr {min($next - 1, [lindex $chosen $k])}]
+    lset chosen $k $next
+  }
+  set shift 0.0
   for {set k 0} {$k < $count} {incr k} {
-    set slot [lindex $slots [expr {int(($k + 0.5) * $slot_count / $count)}]]
-    lassign $slot x layer_name
-    place_pin -pin_name [lindex $pins $k] -layer $layer_name \
+    lassign [lindex $slots [lindex $chosen $k]] x layer_name
+    set shift [expr {max($shift, abs(double($x) / $dbu - [lindex $wanted $k 0]))}]
+    place_pin -pin_name [lindex $wanted $k 1] -layer $layer_name \
       -location [list [expr {double($x) / $dbu}] $y] -pin_size [pin_size $layer_name $length]
   }
-  utl::info FLW 704 "[llength $pins] pins in [llength $slots] slots at y $y."
+  utl::info FLW 704 [format "%d pins in %d slots at y %.3f, at most %.1f um from the wanted x." \
+    $count $slot_count $y $shift]
 }
 
 place_edge $north $slots [expr {double($die_top) / $dbu - $pin_length / 2}] $pin_length

@@ -31,6 +31,10 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+export DETAILED_ROUTE_ARGS = -top_routing_layer M7 -bottom_routing_layer M2 \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
 # Placement
 #
