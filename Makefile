@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 4
 PYTHON ?= python3
 
 include flow/flow.mk
+include checks/checks.mk
 
 .PHONY: ci bench bench-extra mutants early cases model docs clean
 

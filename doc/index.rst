@@ -13,3 +13,4 @@ permute, in ASAP7 at 1.0 GHz.
    integration
    design_review
    models
+   checks

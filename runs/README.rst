@@ -37,6 +37,17 @@ estimates.
      -
      - 51ec3d8
      - RTL, testbench, coverage and mutants
+   * - reset-scan
+     - every level
+     - four-state reset run, scan shift of every chain
+     -
+     -
+     -
+     -
+     -
+     -
+     - de86e5f
+     - Reset and scan simulations
    * - bank-group-place
      - lds_bank_group
      - placement
@@ -100,5 +111,6 @@ Records
 - Bank group through placement
 - Lane partition through placement
 - Top through placement
+- Reset and scan simulations
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

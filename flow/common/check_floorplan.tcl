@@ -212,7 +212,11 @@ foreach net [$block getNets] {
 #
 # No plain flop is left, every scan flop takes scan_en on SE, and each chain runs from its
 # scan_in bit to its scan_out bit through at most the target number of flops. Repair
-# buffers on these nets are looked through.
+# and hold buffers on these nets are looked through.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]]
+}
+
 proc buffer_source {net} {
   while {$net ne "NULL"} {
     set driver "NULL"
@@ -221,7 +225,7 @@ proc buffer_source {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![is_buffer $driver]} {
       return $net
     }
     set net [[$driver findITerm A] getNet]
@@ -238,7 +242,7 @@ proc buffer_loads {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[is_buffer $inst]} {
         lappend nets [[$inst findITerm Y] getNet]
       } else {
         lappend loads $iterm
