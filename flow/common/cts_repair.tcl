@@ -9,6 +9,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Setup and hold at both corners
+#
+# Hold repair may use the kit's delay cells, which the platform bars along with every
+# other cell of fractional drive. On the bank group they cut the hold buffers from 3,006
+# to 840.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -56,7 +56,8 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH*_ASAP7_75t_* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    dict lappend flops [clock_root [[$inst findITerm CLK] getNet]] [list $x $y $inst]
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict lappend flops [clock_root $clock_net] [list $x $y $inst [$clock_net getName]]
   }
 }
 if {[info exists ::env(SCAN_DOMAINS)] && $::env(SCAN_DOMAINS) ne ""} {
@@ -71,9 +72,11 @@ foreach {root first last} $domains {
   if {![dict exists $flops $root]} {
     error "Scan stitch: no scan flops on $root"
   }
-  # Strips from west to east, each chain north up the west half of its strip and back
-  # south down the east half, so that it starts and ends near the south edge. SDFH has
-  # QN only, so a chain inverts at every flop.
+  # Strips from west to east. Within its strip a chain takes the flops of one clock gate
+  # after another, going north through one gate's flops and south through the next,
+  # because the tree balances a gate's own flops more closely than flops under different
+  # gates, and a shift hop between those would need hold buffers. SDFH has QN only, so a
+  # chain inverts at every flop.
   set domain_flops [lsort -integer -index 0 [dict get $flops $root]]
   set chains [expr {$last - $first + 1}]
   set share [expr {double([llength $domain_flops]) / $chains}]
@@ -83,10 +86,20 @@ foreach {root first last} $domains {
     }
     set k [expr {$chain - $first}]
     set strip [lrange $domain_flops [expr {round($k * $share)}] [expr {round(($k + 1) * $share) - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set order [concat \
-      [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
-      [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
+    set gates [dict create]
+    foreach flop $strip {
+      dict lappend gates [lindex $flop 3] $flop
+    }
+    set order {}
+    set north 1
+    foreach gate [lsort [dict keys $gates]] {
+      if {$north} {
+        lappend order {*}[lsort -integer -index 1 [dict get $gates $gate]]
+      } else {
+        lappend order {*}[lsort -integer -decreasing -index 1 [dict get $gates $gate]]
+      }
+      set north [expr {!$north}]
+    }
 
     # scan_in to the first flop, each QN to the next SI
     set scan_in [$block findBTerm "scan_in\[$chain\]"]

@@ -29,11 +29,11 @@ export PLACE_DENSITY = 0.62
 
 # Clock tree
 #
-# The flow's repair after the tree is replaced by one that reads the SDC again, since the
-# port budgets follow the tree.
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_wires.tcl
+# The tree's branches are balanced by script, and the flow's repair after the tree is
+# replaced by one that reads the SDC again, since the port budgets follow the tree.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/clock_wire_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_repair.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
 # Scan chains by clock port, in proportion to the flops on each (2,427 on clk and 2,643
 # on clk_stage at the first synthesis), so that no chain mixes the ungated clock with

@@ -7,7 +7,8 @@ top_orfs = $(call orfs,lds_top) NUM_CORES=4
 LANE_VIEWS ?= $(PROJECT_DIR)/build/lds_lane/results/asap7/lds_lane/base
 BANK_GROUP_VIEWS ?= $(PROJECT_DIR)/build/lds_bank_group/results/asap7/lds_bank_group/base
 
-.PHONY: views-top synth-top floorplan-top place-top repair-top route-top pins-top image-top
+.PHONY: views-top synth-top floorplan-top place-top repair-top cts-top grt-top route-top final-top
+.PHONY: pins-top image-top
 .PHONY: clean-top
 
 # The flow looks for a block's views under the top's own results, as if it had built the
@@ -33,9 +34,18 @@ place-top: views-top
 repair-top: views-top
 	$(top_orfs) place_repair_timing
 
+cts-top: views-top
+	$(top_orfs) cts
+
 # Global routing follows the clock tree, as in the flow.
-route-top: views-top
+grt-top: views-top
 	$(top_orfs) grt
+
+route-top: views-top
+	$(top_orfs) route
+
+final-top: views-top
+	$(top_orfs) finish
 
 pins-top:
 	$(top_orfs) PIN_DENSITY_DB=3_place.odb \

@@ -1,0 +1,29 @@
+# After the clock tree: branches balanced, the flag's skew, then repair on the SDC read
+# again
+set_propagated_clock [all_clocks]
+source $::env(PROJECT_DIR)/flow/common/clock_balance.tcl
+
+# Useful skew on the multi-pass flag
+#
+# The flag and req_ready are computed from the request pins in the accepting cycle and
+# close the strip's longest paths. Their two flops take the clock two buffers later,
+# about 45 ps, which keeps them inside the 50 ps from the mean arrival that a port
+# register may stand. The paths that they start have the room.
+set skew_flops {u_request/e0_multi_pass$_SDFF_PN0_ u_request/req_ready$_SDFF_PN0_}
+set skewed 0
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[lsearch -exact $skew_flops [file dirname $name]] < 0} {
+    continue
+  }
+  foreach stage {0 1} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -buffer_name flag_skew_${skewed}_$stage -net_name flag_skew_${skewed}_$stage
+  }
+  incr skewed
+}
+if {$skewed != [llength $skew_flops]} {
+  utl::error FLW 771 "Flag skew: found $skewed of [llength $skew_flops] flops."
+}
+
+source $::env(PROJECT_DIR)/flow/common/cts_repair.tcl
