@@ -1,8 +1,10 @@
-==========================
-Reset and scan simulations
-==========================
+==============
+Project checks
+==============
 
-Two short simulations of our own stand beside the sign-off command. The
+Several short checks of our own stand beside the sign-off command, for what it
+does not measure: reset and scan simulations, the clock report, flat timing
+across the hierarchy and idle power. The
 four-state run shows that the block's control outputs are known in every cycle
 after reset, starting from flops and SRAMs that hold X. The scan shift run
 traces every chain in a level's netlist and shifts a pattern through all of
@@ -105,6 +107,161 @@ so a chain of *n* flops and *k* inverters inverts when *n* + *k* is odd. A chain
 of *n* flops must show its first known value after edge *n*, and after every
 later edge *e* the value applied before edge *e* - *n* + 1, with that parity.
 
+Clock report
+============
+
+``checks/clock_report.py`` measures the clock tree of each level and of the
+block as a whole. For every level and corner it runs ``checks/clock_tree.tcl`` in
+OpenROAD on a copy of the level's database, with the level's SDC in the
+functional mode, and lists the late clock arrival at every register and SRAM
+clock pin. Each pin is traced up the tree through buffers and inverters to the
+nearest clock gate or to a clock port. A branch is the set of registers under
+one gate, or on the free clock of one port, and the SRAM clock pins of a level
+form a group of their own. Each branch is listed with its minimum, mean and
+maximum latency, its skew, and the offset of its mean from the mean of all
+registers on that clock.
+
+A partition's clock ports are left undriven, as for its timing views, so that
+its insertion delay counts from the pin that the top's tree drives. At the top,
+each register of a partition gets the top's arrival at the partition's clock
+pin plus its own latency inside, from the partition's database at the same
+corner. Every register of the block then has one total latency from the top's
+``clk`` port, and the branches of all levels are compared against the mean of
+all of them. The view's clock tree path (``min_clock_tree_path`` and
+``max_clock_tree_path``) is printed beside the database's figures, because the
+top's tree was built against the view.
+
+The shift mode is not measured. ``test_mode`` holds each gate's ``SE`` high
+there, and OpenSTA passes no edge through such a gate.
+
+A branch passes when its mean lies within 5% of the period or 30 ps of the mean
+of all registers, whichever is larger, which is 50 ps for ``clk`` at 1 GHz.
+``--limit-pct`` and ``--limit-ps`` set the two figures. The report fails on a
+missing database, SDC or Liberty file, a clock pin that traces to no clock
+port, a clock port that reaches no register, a pin that no clock edge reaches,
+a line of the dump that it cannot read, a crash or a time-out (600 s a session),
+and on every branch outside the limit. At the top it also fails when a
+partition's database is not given, since the view alone gives no latency for
+each register.
+
+Routed databases (``6_final``) are timed with the flow's SPEF. Earlier
+databases are timed with parasitics estimated from placement, with the clock
+wires on M5 as in the flow, and the report names which were used.
+
+Flat timing
+===========
+
+Sign-off times each level alone, and the top through the partitions' timing
+views, so a path that crosses a partition's pins is never timed with both sides
+as built. ``checks/flat_timing.py`` runs ``checks/flat_timing.tcl`` in OpenSTA
+with the top's netlist and each partition's netlist linked as hierarchical
+instances. The partitions' Liberty views are not read, so no instance can fall
+back to its timing model. The top's SPEF is read first, and each partition's
+SPEF after it with ``read_spef -path`` for each instance (four copies of the bank
+group's). In that order OpenSTA joins each port's net inside a partition to the
+top's net, and every driver is fully annotated. Read the other way round, the
+inner part of each port's net is lost.
+
+There is one session for each mode and corner: setup at the slow corner and
+hold at the fast corner, in both ``func`` and ``shift``, with the top's SDC and
+``SIGNOFF_MODE`` set as the SDC expects. Because the SDC sets the top's port
+loads, all SPEF files are read again after it. Two settings are added on top of
+the top's SDC:
+
+- In ``shift``, the case analysis on ``test_mode`` is removed, so that the gated
+  registers are timed. With ``test_mode`` held high, OpenSTA passes no edge
+  through the clock gates. Both values of ``test_mode`` are then timed, which
+  can only add paths.
+- The SRAM gets the bank group's 10% derate on its typical-only view, which the
+  top's SDC cannot set because the top has no SRAM of its own.
+
+Each session gives the endpoints of each level and instance, with the worst and
+total negative slack, the number of endpoints that no clock reaches or that a
+constant removes, the level's own slack from its sign-off run
+(``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in its
+``report.json``), and the difference. It also lists the worst paths through
+each partition's pins. Full reports of the worst paths are written beside the
+summary (``MODE_CORNER.rpt``).
+
+The run fails on a missing netlist, SPEF, SDC or Liberty file, a module that
+does not link, a line of a session's output that it cannot read, a crash or a
+time-out (1,200 s a session), and on more than 10 driven nets that are not fully
+annotated. Drivers whose output has no load (the clock tree's dummy loads and
+unused partition outputs) have no net to extract and are counted apart. It also
+fails on negative slack and on a level whose sign-off figure is missing, unless
+``--report-only`` is given, which lists both as not judged. A session takes
+about two minutes at 107,000 cells.
+
+Before routing, ``--database`` writes each level's netlist and a SPEF estimated
+from placement from a copy of its database, and the report says so.
+
+Idle power run
+==============
+
+The requirement puts standard-cell power with the clock running and no
+requests at no more than 15% of full load (Specification, section Power and
+IR). ``checks/idle_power.py`` measures both from the testbench's workload run,
+which marks a busy window of back-to-back conflict-free loads and stores and an
+idle window of 2,000 cycles with the clock running. The check takes the windows
+from the run's own ``FIGURE`` lines.
+
+For each level the check takes the newest database among ``6_final``,
+``4_1_cts`` and ``3_place``, copies it to ``build/power`` and writes its netlist.
+A later stage that is older than an earlier one is left from a previous run of
+the flow and is not used. While the flow is running a level again and no
+database is there, the copy from the last check is used and the report says so.
+The top's netlist joins the run when every port that it connects on a partition
+exists in that partition's netlist. Otherwise the partitions run under the
+top's RTL, and the report says that the top's own cells and its clock tree are
+missing from the figures.
+
+The netlists run in the testbench in Verilator, because Icarus cannot compile
+the testbench's assertions. One whole run gives the testbench's verdict and the
+windows, and two more runs dump one window each to a VCD file
+(``checks/idle_power_window.sv``). The window runs also count the
+clock edges and accepted beats, and the check requires the clock at 1 GHz within
+1%, at least one beat in the busy window and none in the idle window.
+
+``checks/verilator_cells.py`` rewrites the cell library of ``cell_models.py``
+for Verilator. Verilator takes no delay on a primitive, so each storage
+primitive becomes a small module without one. None is needed, because Verilator
+settles every gated or buffered clock before it updates any flop, and a flop
+behind a gate still takes the value from before the edge. The cells' timing
+logic is dropped, and only output pins are traced. The build takes four to five
+minutes and is reused while its sources stay the same. The rest of the check
+takes about two and a half minutes.
+
+OpenROAD then reads the database of each instance (four bank groups, the lane
+and, when its netlist runs, the top) at the typical corner (TT, 0.70 V, 25 C),
+which is the corner of sign-off's power check and the only one of the SRAM's
+Liberty. Parasitics are estimated from placement, or read from the flow's SPEF
+for a routed database. ``checks/idle_power.tcl`` reads each
+window's dump with ``read_vcd -scope`` for that instance and reports power.
+Three points need care:
+
+- The SDC's clocks are replaced by virtual clocks of the same period. OpenSTA
+  gives every pin of a clock network the clock's own rate and ignores the dump
+  there, which would leave a stopped bank group tree running at idle.
+- Verilator writes no ``$dumpvars`` keyword, and OpenSTA reads values only after
+  it, so the check adds it after the dump's first time stamp.
+- OpenSTA propagates no activity from an SRAM output, because the macro's
+  Liberty has no sequential model. The cells that read the SRAMs see no input
+  activity, so busy power is a little low and the ratio a little high.
+
+The SRAMs are left out of the ratio and reported beside it. Load pins take
+their driver's activity, so annotation is counted by nets, through their
+drivers.
+
+The report gives busy and idle standard-cell power and their ratio for each
+instance, each level and the block, and splits idle power into the clock tree
+(buffers, inverters and gates reached from a clock port), flops whose clock
+runs, other flops, other cells and leakage. The check fails on a missing
+database or file, a tool that exits with an error, a line that it cannot read, a
+time-out (900 s for the build and 300 s for every other run), a failing
+testbench, a window whose clock or beats are wrong, fewer than 95% of nets
+annotated in either window, a busy window without power, and a block ratio over
+15%.
+
 Running the checks
 ==================
 
@@ -131,6 +288,30 @@ Running the checks
        and one flop's ``SE`` tied low
    * - ``make checks``
      - All of the above on RTL and on each level's placed database
+   * - ``make clock-report``
+     - Clock report of every level and across the levels, on the routed
+       databases (``6_final``) with the flow's SPEF
+   * - ``make clock-report CLOCK_STAGE=4_1_cts``
+     - The same on the clock tree databases, with estimated parasitics
+   * - ``make clock-report-bad``
+     - Must fail twice: a missing database, and the bank group with its
+       ``clk`` port cut from the tree
+   * - ``make flat-timing``
+     - Flat timing from each level's sign-off run (``layout/final.v``,
+       ``parasitics/CORNER.spef`` and ``report.json``)
+   * - ``make flat-timing-placed``
+     - Flat timing of the ``4_1_cts`` databases (``FLAT_STAGE``) with estimated
+       parasitics, slack reported only
+   * - ``make flat-timing-bad``
+     - Must fail twice on the output of ``flat-timing-placed``: the lane's SPEF
+       missing, and the bank group's SPEF read for the lane
+   * - ``make idle-power``
+     - Idle against busy standard-cell power on the newest database of each
+       level, with the top's netlist when it fits (``IDLE_POWER_TOP=on`` or
+       ``off`` to force either)
+   * - ``make idle-power-bad``
+     - Must fail twice: the five root gates forced open, and the idle window
+       taken from the busy window's time
 
 Netlists are written by OpenROAD from a copy of the database under
 ``build/checks``, since the flow may be writing the original at the same time.

@@ -404,7 +404,11 @@ the top's M7 to group 2 or 3, with no run along a channel. Each group's own pins
 go on the edge that faces it. A side's return bus goes on the edge that faces
 the side, lane by lane along the whole edge, since the top's E7 merges the two
 groups of the side in its channel. The request and return ports stay on the
-south edge because the request's top wire feeds the multi-pass flag. The band
+south edge because the request's top wire feeds the multi-pass flag. Every
+lane's address, the mask, valid, op, tag and offset sit at the west end of
+that edge, in the top and in the strip, so that the flag's compare logic stays
+out of the middle of the strip, which every request bit crosses on its way
+from one column to the other. The band
 edge of a bank group is the fullest at 54%, a little above the half that we aim
 for on the lane.
 
@@ -436,29 +440,32 @@ the lower groups on M7.
      - Size, um
      - Content
    * - Port band
-     - 210 x 10
+     - 210 x 8.7
      - Port buffers, clock and reset entry, ring node
    * - ``u_bank_group2``, ``u_bank_group3``, flipped north to south
-     - 99 x 104 each, 12 apart
+     - 99 x 102.5 each, 12 apart
      - Interface band facing north
    * - Channel
      - 210 x 12
      - E3 and E7 for groups 2 and 3, the five root gates at the centre
    * - ``u_lane``
-     - 210 x 31
+     - 210 x 35
      - Lane partition
    * - Channel
      - 210 x 12
      - E3 and E7 for groups 0 and 1
    * - ``u_bank_group0``, ``u_bank_group1``
-     - 99 x 104 each, 12 apart
+     - 99 x 102.5 each, 12 apart
      - Interface band facing south
 
-The height is 10 + 104 + 12 + 31 + 12 + 104 = 273 um and the width 99 + 12 + 99
-= 210 um. The outline is 210 x 273 um (0.0573 mm2), exactly 1.3 : 1. The
-channels are 12 um, the most that the requirements allow. The top's own free
-area is the port band (2,100 um2), the two channels (5,040 um2) and the two
-12 x 104 um gaps between the groups of a row (2,496 um2), 9,636 um2 in all.
+The height is 8.7 + 102.5 + 12 + 35 + 12 + 102.5 = 272.7 um within the core's
+272.97 um, and the width 99 + 12 + 99 = 210 um. The outline is 210 x 273 um
+(0.0573 mm2), exactly 1.3 : 1. The channels are 12 um, the most that the
+requirements allow. The top's own free area is the port band (1,827 um2), the
+two channels (5,040 um2) and the two 12 x 102.5 um gaps between the groups of a
+row (2,460 um2), 9,327 um2 in all. The first floorplan had a 31 um strip, 104 um
+groups and a 10 um port band; the strip grew for its utilization (Lane
+partition).
 
 Bank group
 ----------

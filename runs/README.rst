@@ -103,6 +103,39 @@ estimates.
      -
      - 04aac45
      - Top through placement
+   * - lane-cts
+     - lds_lane
+     - clock tree and repair (third tree run), trial global route
+     - -29.5
+     - -47
+     - 10 (margin met)
+     - 11,613 (not converged)
+     -
+     - 3,942 (56.1%)
+     - eb39d48
+     - Lane partition: column pins, clock tree and global route
+   * - idle-power
+     - every level
+     - workload at gate level on the clock-tree databases, typical corner
+     -
+     -
+     -
+     -
+     -
+     -
+     - eb39d48
+     - Idle power on the clock tree databases
+   * - clock-flat
+     - every level
+     - clock report and flat timing on the clock-tree databases, estimated parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+     - eb39d48
+     - Clock report and flat timing on the clock tree databases
 
 Records
 =======
@@ -112,5 +145,8 @@ Records
 - Lane partition through placement
 - Top through placement
 - Reset and scan simulations
+- Lane partition: column pins, clock tree and global route
+- Idle power on the clock tree databases
+- Clock report and flat timing on the clock tree databases
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

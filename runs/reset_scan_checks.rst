@@ -1,7 +1,7 @@
 Reset and scan simulations
 ==========================
 
-The four-state run and the scan shift run (Reset and scan simulations in the
+The four-state run and the scan shift run (Project checks in the
 documents) were made with Icarus Verilog 13.0 on the RTL of commits 58582ac
 and de86e5f, which moves the request copies to columns, and on netlists that OpenROAD wrote from copies of the placed
 databases in the build tree. The top's databases and the lane's repaired one

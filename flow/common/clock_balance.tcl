@@ -16,7 +16,7 @@ proc clock_branches {} {
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
       continue
     }
 
@@ -37,7 +37,52 @@ proc clock_branches {} {
       set root_load [[$driver getInst] findITerm A]
       set iterm $root_load
     }
-    dict lappend branches $key [list $pin $root_load]
+    dict lappend branches $key [list $pin $root_load 0.0]
+  }
+  return [block_branches $branches]
+}
+
+# A hardened block's clock pin is a branch of its own, whose registers lie the insertion
+# delay of the block's slow view beyond the pin (the mean of its min and max clock tree
+# paths).
+proc block_insertions {master} {
+  set views [glob -nocomplain $::env(RESULTS_DIR)/../../*_$master/base/${master}_slow.lib]
+  if {[llength $views] != 1} {
+    utl::error FLW 763 "Clock balance: no single slow view of $master ($views)."
+  }
+  set stream [open [lindex $views 0]]
+  set text [read $stream]
+  close $stream
+  set insertions [dict create]
+  foreach section [lrange [split [string map [list "pin(\"" \x01] $text] \x01] 1 end] {
+    set pin_name [lindex [split $section \"] 0]
+    set paths [regexp -all -inline \
+      {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+      $section]
+    if {[llength $paths] == 4} {
+      dict set insertions $pin_name [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+    }
+  }
+  if {[dict size $insertions] == 0} {
+    utl::error FLW 764 "Clock balance: no clock tree paths in the view of $master."
+  }
+  return $insertions
+}
+
+proc block_branches {branches} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match fakeram* [$master getName]]} {
+      continue
+    }
+    dict for {pin_name insertion} [block_insertions [$master getName]] {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      dict set branches "block [$inst getName]/$pin_name" \
+        [list [list [get_pins [$inst getName]/$pin_name] $iterm $insertion]]
+    }
   }
   return $branches
 }
@@ -45,12 +90,13 @@ proc clock_branches {} {
 proc branch_mean {members} {
   set sum 0.0
   foreach member $members {
-    set sum [expr {$sum + [get_property [lindex $member 0] arrival_max_rise]}]
+    set sum [expr {$sum + [get_property [lindex $member 0] arrival_max_rise] + [lindex $member 2]}]
   }
   return [expr {$sum / [llength $members]}]
 }
 
-# The branch's root pin: the gate's clock pin, or the first buffer off the port
+# The branch's root pin: the gate's clock pin, the block's clock pin, or the first buffer
+# off the port
 proc branch_root {key members} {
   lassign $key kind name
   if {$kind eq "gate"} {
@@ -67,7 +113,14 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     dict set means $key [branch_mean $members]
   }
   if {$round == 0} {
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set latest [dict create]
+    dict for {key mean} $means {
+      set clock [get_name [lindex [get_property [lindex [dict get $branches $key] 0 0] clocks] 0]]
+      dict set clock_of $key $clock
+      if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
+        dict set latest $clock $mean
+      }
+    }
     dict for {key mean} $means {
       utl::info FLW 760 [format "Clock branch %s: %d registers, mean latency %.1f ps before balance" \
         $key [llength [dict get $branches $key]] $mean]
@@ -75,20 +128,28 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   }
   set moved 0
   dict for {key mean} $means {
-    if {$latest - $mean <= $balance_tolerance} {
+    if {[dict get $latest [dict get $clock_of $key]] - $mean <= $balance_tolerance} {
       continue
     }
+
+    # A block's buffer goes at its clock pin, any other at the root cell.
     set root [branch_root $key [dict get $branches $key]]
     set root_inst [$root getInst]
     set load_pin "[$root_inst getName]/[[$root getMTerm] getName]"
-    lassign [$root_inst getLocation] x y
+    if {[[$root_inst getMaster] isBlock]} {
+      set box [$root getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [$root_inst getLocation] x y
+    }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $load_pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clock_balance_${round} -net_name clock_balance_${round}
     incr moved
   }
-  utl::info FLW 761 [format "Clock balance round %d: %d branches delayed towards %.1f ps." \
+  utl::info FLW 761 [format "Clock balance round %d: %d branches delayed towards %s." \
     $round $moved $latest]
   if {$moved == 0} {
     break

@@ -10,11 +10,12 @@ estimate_parasitics -placement
 
 # Setup and hold at both corners
 #
-# Hold repair may use the kit's delay cells, which the platform bars along with every
-# other cell of fractional drive. On the bank group they cut the hold buffers from 3,006
-# to 840.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# Setup is repaired again once the hold buffers have places, because those that pad an
+# SRAM's inputs at the fast corner can take the last of a path's slack at the slow one.
 repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

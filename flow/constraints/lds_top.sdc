@@ -89,10 +89,34 @@ if {$mode eq "shift"} {
   set scan_input 450
   set scan_output 500
 }
-set_input_delay {*}$core_outside -max $scan_input [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $scan_output [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+#
+# Chains 86 and 87 hold the ring's flops, so their pins count from ring_clk.
+set core_scan_inputs [list]
+set core_scan_outputs [list]
+set ring_scan_inputs [list]
+set ring_scan_outputs [list]
+foreach port [get_ports {scan_in* scan_out*}] {
+  set name [get_name $port]
+  regexp {^(scan_in|scan_out)\[([0-9]+)\]$} $name -> direction chain
+  if {$chain >= 86} {
+    set domain ring
+  } else {
+    set domain core
+  }
+  if {$direction eq "scan_in"} {
+    lappend ${domain}_scan_inputs $port
+  } else {
+    lappend ${domain}_scan_outputs $port
+  }
+}
+set_input_delay {*}$core_outside -max $scan_input $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_output $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$ring_outside -max $scan_input $ring_scan_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
+set_output_delay {*}$ring_outside -max $scan_output $ring_scan_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 
 # Test pins in the flow
 #

@@ -26,4 +26,7 @@ if {$skewed != [llength $skew_flops]} {
   utl::error FLW 771 "Flag skew: found $skewed of [llength $skew_flops] flops."
 }
 
+# Hold repair may use the kit's delay cells, which the platform bars along with every
+# other cell of fractional drive. The strip has no SRAM inputs for them to slow down.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 source $::env(PROJECT_DIR)/flow/common/cts_repair.tcl

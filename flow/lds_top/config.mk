@@ -54,7 +54,7 @@ export GPL_TIMING_DRIVEN = 0
 # the tree.
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/clock_wire_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/cts_repair.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
 # Scan chains of the top's own flops: 64 to 85 on clk, 86 and 87 on ring_clk
 export SCAN_DOMAINS = clk 64 85 ring_clk 86 87
