@@ -158,12 +158,22 @@ Findings from the runs
      - serious
      - The lane partition sends one request copy to each column of groups (0 and 2, 1 and 3) from pins under the column, so the request's one run from the west column's x to the east column's is paid once, inside the lane strip. Each side's return stays merged at E7 in its channel. The lane strip grows to 35 um for its 50%, and the bank groups give up 1.5 um each. The change was reviewed as below.
      - Global route of ``lds_top`` on the new floorplan
-     - fixed in RTL and pins, route pending
+     - open: the channels now carry only each side's return, but the top's global route was stopped before it gave a figure, and the run between the columns now overflows the lane partition (next row)
+   * - The lane partition's global route with the column copies. Every request bit runs from its lane's data register to both columns' pins, 110.88 um apart, which adds 78,055 um of horizontal wire to the strip's own 119,421 um. M2, M4 and M6 run at 78 to 81% of their derated capacity and the route overflows (4,703 with the address pins at the west end, 11,613 with them at the middle).
+     - serious
+     - Open. The strip needs about a third more horizontal track than 35 um gives, or the fan-out must move: narrower channels for a taller strip (the channels hold E3 and E7 at about 40%), the top's E7 merge moved into the strip to free channel height, or each group's request select fed per bank from the lane, which moves a unit between partitions against the requirements' split. Each is to be worked against the 12 um channel limit, the 50% utilization and the pin budget.
+     - Global route of ``lds_lane``
+     - open
+   * - The top's clock tree put the partitions' registers 30 to 80 ps before its own, counted with their views' insertion delay, and the lane's request pins missed by 86.8 ps.
+     - serious
+     - A script after the tree delays each early branch at its root, counting a partition's clock pin with its view's insertion delay, per clock. On the trial top the worst slack went to -30.1 ps.
+     - Clock tree of ``lds_top`` on clock-tree views
+     - fixed on the trial top
    * - The multi-pass flag path from the request ports missed by 154 ps after placement, because ABC mapped the whole lane partition at once and saw the ports at time zero.
      - serious
-     - The request unit is kept as its own module in synthesis, so that the flag is mapped for delay. The placed partition is at -3.2 ps after the flow's timing repair.
-     - Placement of ``lds_lane``
-     - open (3 ps)
+     - The request unit is kept as its own module in synthesis, so that the flag is mapped for delay, and the flag's two flops take their clock about 45 ps late. After the clock tree and repair the strip is at -29.5 ps with the address pins at the middle, and meets setup with them at the west end.
+     - Clock tree of ``lds_lane``
+     - open (29.5 ps)
 
 Second review of the plan
 =========================

@@ -404,11 +404,7 @@ the top's M7 to group 2 or 3, with no run along a channel. Each group's own pins
 go on the edge that faces it. A side's return bus goes on the edge that faces
 the side, lane by lane along the whole edge, since the top's E7 merges the two
 groups of the side in its channel. The request and return ports stay on the
-south edge because the request's top wire feeds the multi-pass flag. Every
-lane's address, the mask, valid, op, tag and offset sit at the west end of
-that edge, in the top and in the strip, so that the flag's compare logic stays
-out of the middle of the strip, which every request bit crosses on its way
-from one column to the other. The band
+south edge because the request's top wire feeds the multi-pass flag. The band
 edge of a bank group is the fullest at 54%, a little above the half that we aim
 for on the lane.
 

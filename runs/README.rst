@@ -136,6 +136,17 @@ estimates.
      -
      - eb39d48
      - Clock report and flat timing on the clock tree databases
+   * - top-columns
+     - lds_top
+     - placement, clock tree, branch balance (timing only), trial global route stopped
+     - -30.1
+     - -394
+     - -2.5 (balanced tree, not repaired)
+     - not converged, stopped
+     -
+     - 17,403 instances
+     - 2cab81c (pins of eb39d48)
+     - Top with the request copies by column: placement and clock tree
 
 Records
 =======
@@ -148,5 +159,6 @@ Records
 - Lane partition: column pins, clock tree and global route
 - Idle power on the clock tree databases
 - Clock report and flat timing on the clock tree databases
+- Top with the request copies by column: placement and clock tree
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

@@ -98,9 +98,34 @@ runs from its lane's data register to both columns' pins, 110.88 um apart, so
 all 704 bits of a copy cross the middle of the strip, and the address pins and
 the multi-pass flag logic sat at the middle too.
 
-The next run moves the address, mask, valid, op, tag, offset and scan pins to
-the west end of the south edge, in the lane and in the top, so that the flag
-logic leaves the middle of the strip to the crossing bits.
+A fourth run moved the address, mask, valid, op, tag, offset and scan pins to
+the west end of the south edge, so that the flag logic left the middle of the
+strip. Its tree repair met setup (+0.14 ps, after a second setup pass once the
+hold cells had places) and left hold at -2.9 ps, at 56.0% utilization. Its
+global route with three extra iterations overflowed by 4,703, against 11,613
+for the centre pins after thirty:
+
+.. code-block:: text
+
+   M2              171534        139128           81.11%             6 /  1 / 1484
+   M3              249150        145087           58.23%             2 /  5 / 693
+   M4              194921        155309           79.68%             6 /  1 / 1512
+   M5              183810         50066           27.24%             1 /  6 / 520
+   M6              122247         95364           78.01%             3 /  1 / 494
+   Total           921662        584954           63.47%            18 / 14 / 4703
+
+The top did not place with the west-end pins (runs, Top with the request copies
+by column), so the pins went back to the middle, and the figures above for the
+third run are the ones that stand.
+
+The cause is the amount of horizontal wire, not its place. Summed over the
+placed nets, the horizontal half-perimeter of the column copies' nets is
+78,055 um (60,907 um from the copies' registers to their pins and 17,148 um
+into them), exactly the 704 bits of each copy times the 110.88 um between the
+columns. The rest of the strip's logic has 119,421 um, as it had at 31 um.
+With the column copies the three horizontal layers run at 78 to 81% of their
+derated capacity, so neither the pin order nor more iterations can route the
+strip at 35 um. The review table lists it as open, with the ways out.
 
 What was not run
 ----------------

@@ -1,9 +1,8 @@
 # Top pins by side. Requests and returns take the south edge on M5 and M7, in lane order
 # under the lane strip's own pins, with the clock and core reset at the middle where the
-# root of clk enters. Every lane's address, the mask, valid and op go to the west end,
-# below the lane strip's compare logic for the multi-pass flag, which stays out of the
-# middle of the strip. The ring and its clock and reset come in on the west edge and
-# leave on the east, and scan follows the same way, on M4 in the channels and the port band,
+# root of clk enters. Every lane's address, the mask, valid and op go to the middle too,
+# below the lane strip's compare logic for the multi-pass flag. The ring and its clock and reset come in on the west edge and leave
+# on the east, and scan follows the same way, on M4 in the channels and the port band,
 # the only stretches of those edges that no partition covers. Slots are every second
 # track, less those under a supply strap of the same layer, so this runs after the grid.
 set block [ord::get_db_block]
@@ -22,15 +21,16 @@ proc bus_bits {name first count} {
 }
 
 # south edge, west to east
-set south_block [list {*}[bus_bits req_addr 0 128] {*}[bus_bits req_mask 0 8]]
-lappend south_block req_valid req_ready {*}[bus_bits req_op 0 2] req_beat
-lappend south_block {*}[bus_bits req_tag 0 8] {*}[bus_bits req_offset 0 16]
-lappend south_block ret_valid ret_beat {*}[bus_bits ret_tag 0 8]
-lappend south_block {*}[bus_bits req_mask 8 8] {*}[bus_bits req_addr 128 128]
-set south $south_block
+set south_centre [list {*}[bus_bits req_addr 0 128] {*}[bus_bits req_mask 0 8]]
+lappend south_centre req_valid req_ready {*}[bus_bits req_op 0 2] req_beat
+lappend south_centre {*}[bus_bits req_tag 0 8] {*}[bus_bits req_offset 0 16]
+lappend south_centre rst_n clk
+lappend south_centre ret_valid ret_beat {*}[bus_bits ret_tag 0 8]
+lappend south_centre {*}[bus_bits req_mask 8 8] {*}[bus_bits req_addr 128 128]
+set south {}
 for {set lane 0} {$lane < 16} {incr lane} {
   if {$lane == 8} {
-    lappend south rst_n clk
+    lappend south {*}$south_centre
   }
   lappend south {*}[bus_bits req_data [expr {32 * $lane}] 32]
   lappend south {*}[bus_bits ret_data [expr {32 * $lane}] 32] "ret_mask\[$lane\]"
