@@ -788,7 +788,7 @@ the bound is tight.
      - pending (top sign-off, ``ir``)
    * - Idle over busy standard-cell power
      - 15%
-     - pending (idle power script)
+     - 7.9% (6.16 of 77.95 mW, estimate: clock-tree databases, placement parasitics, typical corner; runs, Idle power)
    * - Block power at full load
      - none
      - pending (top sign-off, ``power``)

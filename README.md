@@ -9,7 +9,7 @@ It is built in ASAP7 for 1.0 GHz at the slow corner, as four hardened bank
 groups (`lds_bank_group`), one lane partition (`lds_lane`) and the top
 (`lds_top`).
 
-![Placed bank group](runs/images/bank_group_placed.png)
+![Placed top: four bank groups round the lane strip, with the channel registers](runs/images/top_columns_placed.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); the run records are in `runs/`.
@@ -18,57 +18,54 @@ The specification is in `doc/` (start with `doc/specification.rst` and
 
 Figures come from the runs named in the last column, on the commit given
 there. "pending" means that no run has measured the figure yet. Figures that
-rest on the SRAM's typical-only Liberty are estimates.
+rest on the SRAM's typical-only Liberty, on placement-estimated parasitics or
+on the partitions' clock-tree views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group +139.6 ps, lane partition -3.2 ps, top -71.2 ps (at the lane's request pins, on the lane's older view) worst slack at placement, ideal clocks (SRAM paths are estimates) | placement of each level, cb77c89 / 3db426c / 0978554 |
-| Hold at FF | 8 ps uncertainty | bank group -9.5 ps, lane -0.3 ps, top -0.2 ps at placement, before the clock tree | same runs |
-| Ring clock | 100 MHz, asynchronous | constrained; crossings bounded to 1 ns (early run passes) | `signoff --early` at the top, 2861135 |
-| Modes | func and shift | both constrained at every level (early runs pass) | `signoff --early`, 2861135 |
-| Port budgets | request 450 ps in, return 500 ps out, ring 4 ns | in the SDC, held by sign-off's `sdc` check (early run passes) | `signoff --early` at the top, 2861135 |
-| Load latency, conflict-free | at most 12 cycles | 9 | bench `+test=workload`, 3db426c |
-| Conflict-free wave32 issue | at most 2.0 cycles | 2.0 | bench `+test=workload`, 3db426c |
-| Permute issue | at most 4.0 cycles | 4.0 | bench `+test=workload`, 3db426c |
-| Idle power | at most 15% of full load | pending (needs the final netlist) | |
-| SLVT share | at most 28% of cells | bank group 0%, lane 4.4% at placement | floorplan check, 2861135 |
-| Utilization at placement | 52% bank group, 50% lane | 46.5% and 56.7%, both listed as pending | floorplan check, 2861135 |
-| Channels between partitions | at most 12 um | 12.0 um above and below the lane strip, 11.88 um between the columns | top floorplan, 0978554 |
-| Top outline | 1.3 : 1 | 210 x 273 um, 1.300 : 1 | top floorplan, 0978554 |
-| Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions | 2861135 |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane partition -29.5 ps after its clock tree and repair; top -30.1 ps on the partitions' clock-tree views after the branch balance (estimates); bank group: see its run record | lane-cts, eb39d48; top-columns, d5d1357 |
+| Hold at FF | 8 ps uncertainty | lane met with 10 ps in hand after the tree; top -2.5 ps on the balanced tree before repair | same runs |
+| Ring clock | 100 MHz, asynchronous | constrained; crossings bounded to 1 ns, the ring chains' scan pins on `ring_clk` (early run passes) | `signoff --early` at the top, 2cab81c |
+| Modes | func and shift | both constrained at every level (early runs pass) | `signoff --early`, 2cab81c |
+| Port budgets | request 450 ps in, return 500 ps out, ring 4 ns | in the SDC, held by sign-off's `sdc` check (early run passes) | `signoff --early` at the top, 2cab81c |
+| Load latency, conflict-free | at most 12 cycles | 9 | bench `+test=workload`, 917cca5 |
+| Conflict-free wave32 issue | at most 2.0 cycles | 2.0 | bench `+test=workload`, 917cca5 |
+| Permute issue | at most 4.0 cycles | 4.0 | bench `+test=workload`, 917cca5 |
+| Idle power | at most 15% of full load | 7.9% (estimate: clock-tree databases, placement parasitics, typical corner) | idle-power, eb39d48 |
+| SLVT share | at most 28% of cells | bank group 0%, lane 4.4% at placement (first floorplan) | floorplan check, 2861135 |
+| Utilization at placement | 52% bank group, 50% lane | lane 49.6% at 210 x 35 um (56.1% after the tree); bank group at 99 x 102.5 um: see its run record | lane-cts, eb39d48 |
+| Channels between partitions | at most 12 um | 12.0 um above and below the lane strip, 11.88 um between the columns | top-columns, d5d1357 |
+| Top outline | 1.3 : 1 | 210 x 273 um, 1.300 : 1 | top-columns, d5d1357 |
+| Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions; the top's router has M8 at zero capacity and detailed routing stops at M7 | 0b45a48 |
 | Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | pending (needs `signoff` on the routed levels) | |
-| Size | about 107,000 placed cells, 64 SRAMs | 4 x 18,783 + 24,509 + 17,051 placed instances (the top's own and the five partition instances), 64 SRAMs | placement runs |
+| Size | about 107,000 placed cells, 64 SRAMs | synthesis 4 x 15,282 + 18,434 + 10,747 cells; 17,403 top instances after its tree, 64 SRAMs | lane-cts, top-columns |
 | Coverage | 90% of lines and branches | 100% and 100% | `signoff --only coverage`, 4569dc4 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff --only mutants`, 51ec3d8 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants`, 917cca5 |
 
 ## Status
 
-This is the trial netlist: the RTL of every level, the testbench and reference
-model, the Murphi models (both pass, with ten flawed variants caught), the
-constraints by mode and the flow of every level through placement. Nothing is
-signed off: no level has a clock tree or routing yet, and `signoff` has run
-only its early, design, bench, coverage and mutant checks.
+Revision a0 has its RTL, testbench, reference model, Murphi models, constraints
+by mode and the flow of every level through the clock tree. The request now
+goes from the lane partition to each column of bank groups (groups 0 and 2, 1
+and 3), because one copy per side overflowed the top's channels. Nothing is
+signed off: no level has been signed off, and `signoff` has run its early,
+design, bench, coverage and mutant checks at every level.
 
-Closed: the bench at every level, coverage, mutants, the early constraint
-checks at every level, and the bank group's placed timing (+139.6 ps).
+Open, with figures in `signoff/pending`, the run records and the review table:
 
-Open, each with its figure in `signoff/pending` or in the table above:
+- the lane partition's global route overflows: the column copies add
+  78,055 um of horizontal wire, and M2, M4 and M6 run at 78 to 81% of their
+  derated capacity (`runs/lane_clock_tree.rst`); the ways out are listed in
+  the design review table;
+- the top's global route was stopped without a figure, and the top did not
+  place with the address pins at the west end;
+- detailed routing, GDS, static IR drop and full sign-off runs of the lane
+  partition and the top; flat timing and the clock report have run only on
+  clock-tree databases with estimated parasitics (`runs/clock_and_flat_timing.rst`).
 
-- the lane partition's placed slack (-3.2 ps after repair) and the top's
-  (-71.2 ps, on the lane's view written before the flag path was fixed);
-- utilization: bank group 46.5% against 52%, lane partition 56.7% against 50%
-  (the fix is a 34 um lane strip with 1.5 um shorter bank-group bands, which
-  keeps the top at 273 um);
-- the bank group's interface band at 57.5% against the plan's 40%;
-- six of the lane partition's 32 scan chains break in the floorplan check's
-  trace after the flow's timing repair;
-- the top's global route overflows (684,266 on a first pass): one request
-  copy and return bus per side crosses each 12 um channel with about 103,000 um
-  of horizontal wire against about 117,000 um of track, so the plan's answer to
-  pin density needs revisiting (wider channels, two copies per side, or the
-  fan-out inside the lane partition);
-- idle power, IR drop, clock trees, routing, and every sign-off check after
-  placement.
+The project's own checks are in `checks/` (`doc/checks.rst`): the four-state
+reset run, the scan shift run of every chain, the clock report, flat timing
+across the hierarchy and the idle power run.
 
 ## Tools
 
@@ -77,7 +74,7 @@ Open, each with its figure in `signoff/pending` or in the table above:
 | `signoff` (1.6 or later) | the project's sign-off; required, with its help as the reference |
 | OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys (`read_slang`) | synthesis, floorplan, placement |
 | Verilator 5 | the testbench, through `signoff` |
-| Icarus Verilog | four-state runs |
+| Icarus Verilog | the four-state and scan shift runs |
 | Python 3 | the reference model and case generator |
 | rumur (Debian package) | `make model` only |
 
@@ -85,10 +82,14 @@ Open, each with its figure in `signoff/pending` or in the table above:
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: bench at every level, mutants, cases against their generator, the bank group through placement with its floorplan check, and `signoff --early` at every level |
+| `bash .ci/run` | the landing checks: cases against their generator, bench at every level, the extra bench runs, mutants, the four-state run and its failing runs, the bank group through placement with its floorplan check and the check's failing run, and `signoff --early` at every level |
 | `make bench` | `signoff run --only lock,design,bench` at every level |
 | `make model` | both Murphi models and their flawed variants (about 5 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make place-bank-group`, `make place-lane`, `make place-top` | the flow of each level through placement, into `build/` (the top reads the partitions' placed views: `make abstract-lane` writes the lane's, and the bank group's are written by the flow's `do-generate_abstract`, one corner a session, with no make target yet) |
+| `make place-bank-group`, `make place-lane`, `make place-top` | the flow of each level through placement, into `build/` |
+| `make cts-lane`, `make grt-lane`, `make final-lane`, `make abstract-lane` | the lane partition's tree, global route, route to GDS, and its views (one corner a session) |
+| `make cts-top`, `make grt-top`, `make final-top` | the same for the top, on the partitions' views |
+| `make four-state`, `make scan-shift LEVEL=...`, `make clock-report`, `make flat-timing`, `make idle-power`, and each `-bad` target | the project's own checks, and their runs on a bad input |
+| `make bench-extra` | revision b0 emulated by force on every case, and the request checks seen to stop an interleaved permute |
 
 The test command is `bash .ci/run`.
