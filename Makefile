@@ -8,7 +8,7 @@ PYTHON ?= python3
 include flow/flow.mk
 include checks/checks.mk
 
-.PHONY: ci bench bench-extra mutants early cases model docs clean
+.PHONY: ci bench bench-extra mutants early cases model docs clean signoff
 
 # What CI runs on every landing
 ci: bench bench-extra mutants place-bank-group check-floorplan early
@@ -67,3 +67,18 @@ check-bank-group-bad:
 	  > build/check_bank_group_bad.log 2>&1; then \
 	  echo "the floorplan check passed pins held to the north edge"; exit 1; fi
 	grep -m 3 "off the N edge" build/check_bank_group_bad.log
+
+# Every level from the checkout to GDS, the partitions' views for the top, sign-off of
+# every level and the project's own checks. It takes hours and runs outside CI. Each
+# level's sign-off runs even when another fails, and the target fails if any did.
+signoff:
+	$(MAKE) --no-print-directory -f flow/flow.mk views-bank-group
+	$(MAKE) --no-print-directory -f flow/flow.mk final-lane
+	$(MAKE) --no-print-directory -f flow/flow.mk abstract-lane
+	$(MAKE) --no-print-directory -f flow/flow.mk final-top
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks clock-report flat-timing || status=1; \
+	exit $$status

@@ -40,16 +40,13 @@ set_timing_derate -late 1.05 -net_delay
 
 # Boundary electrical
 #
-# The clock ports get no driving cell: the timing model written from this file would
-# count the cell's delay into every arc of the clock port, and the top drives them
-# from its own tree.
-set data_inputs [list]
-foreach port [all_inputs] {
-  if {[get_name $port] ni {clk clk_stage}} {
-    lappend data_inputs $port
-  }
+# The timing views for the top leave the clock ports undriven, because the view would
+# count the driver into every arc while the top drives the ports from its own tree.
+if {[info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 
 # Each output drives up to about 50 um of the top's wire and one register or gate input.
 set_load 10 [all_outputs]

@@ -59,17 +59,16 @@ image-lane:
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/layout_image.py \
 	  $(PROJECT_DIR)/build/lds_lane/placed_boxes.txt $(PROJECT_DIR)/build/lds_lane/placed.png
 
-# The top reads the strip through one LEF and a Liberty view per corner, written from
-# the routed database (LANE_VIEW_SOURCE = 4_1_cts gives early views from the tree). Each
-# view is written in a session of its own, since with both corners loaded the fast view
-# gets the slow corner's clock-to-output.
-LANE_VIEW_SOURCE ?= 6_final
-lane_abstract = $(lane_orfs) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) do-generate_abstract
+# The top reads the routed strip through one LEF and a Liberty view per corner, each
+# written in a session of its own, since with both corners loaded the fast view gets the
+# slow corner's clock-to-output.
+lane_views = $(lane_orfs) run TIMING_VIEW=1 VIEW_SOURCE=6_final \
+  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl
 
 abstract-lane:
-	$(lane_abstract) CORNERS=slow
-	$(lane_abstract) CORNERS=fast
-	$(lane_abstract) CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES)'
+	$(lane_views) RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(lane_views) RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	$(lane_views) RUN_LOG_NAME_STEM=views_typ CORNERS=typ TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES)'
 
 clean-lane:
 	rm -rf $(PROJECT_DIR)/build/lds_lane
