@@ -16,8 +16,10 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 results = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/base
 
 # Bank group
-.PHONY: synth-bank-group floorplan-bank-group place-bank-group
-.PHONY: utilization-bank-group check-bank-group image-bank-group clean-bank-group
+.PHONY: synth-bank-group floorplan-bank-group place-bank-group cts-bank-group
+.PHONY: grt-bank-group route-bank-group final-bank-group views-bank-group
+.PHONY: utilization-bank-group check-bank-group image-bank-group image-routed-bank-group
+.PHONY: clean-bank-group
 
 synth-bank-group:
 	$(call orfs,lds_bank_group) synth
@@ -27,6 +29,36 @@ floorplan-bank-group:
 
 place-bank-group:
 	$(call orfs,lds_bank_group) place
+
+# From the clock tree on, hold repair may use the kit's delay cells (HB1xp67 to HB4xp67),
+# which the platform's *xp* pattern bars along with every cell of fractional drive. One
+# delay cell takes the place of three or four buffers.
+bank_group_late = $(call orfs,lds_bank_group) DONT_USE_CELLS='$(subst *xp*_ASAP7*,*xp2_ASAP7* \
+  *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* AOI31xp67_* INVxp67_* NAND2xp67_* \
+  NOR2xp67_* OAI31xp67_*,$(DONT_USE_CELLS))'
+
+cts-bank-group:
+	$(bank_group_late) cts
+
+grt-bank-group:
+	$(bank_group_late) grt
+
+# Detailed routing is the one step that takes 8 threads.
+route-bank-group: grt-bank-group
+	$(bank_group_late) NUM_CORES=8 route
+
+final-bank-group: route-bank-group
+	$(bank_group_late) finish
+
+# The top's views of the routed block: the abstract and a Liberty view of each corner, each
+# in a session of its own
+bank_group_views = $(call orfs,lds_bank_group) run TIMING_VIEW=1 VIEW_SOURCE=6_final \
+  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/write_views.tcl
+
+views-bank-group: final-bank-group
+	$(bank_group_views) RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(bank_group_views) RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	$(bank_group_views) RUN_LOG_NAME_STEM=views_typ CORNERS=typ
 
 utilization-bank-group:
 	$(call orfs,lds_bank_group) run RUN_LOG_NAME_STEM=utilization \
@@ -47,6 +79,15 @@ image-bank-group:
 	  IMAGE_BOXES=$(PROJECT_DIR)/build/lds_bank_group/placed_boxes.txt
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/layout_image.py \
 	  $(PROJECT_DIR)/build/lds_bank_group/placed_boxes.txt $(PROJECT_DIR)/build/lds_bank_group/placed.png
+
+# Picture of the routed block, build/lds_bank_group/routed.png
+image-routed-bank-group:
+	$(call orfs,lds_bank_group) run RUN_LOG_NAME_STEM=routed_image \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/routed_image.tcl \
+	  ROUTED_ODB=$(or $(ROUTED_ODB),$(call results,lds_bank_group)/6_final.odb) \
+	  IMAGE_BOXES=$(PROJECT_DIR)/build/lds_bank_group/routed_boxes.txt
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/layout_image.py \
+	  $(PROJECT_DIR)/build/lds_bank_group/routed_boxes.txt $(PROJECT_DIR)/build/lds_bank_group/routed.png
 
 clean-bank-group:
 	rm -rf $(PROJECT_DIR)/build/lds_bank_group

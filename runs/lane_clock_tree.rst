@@ -124,8 +124,14 @@ placed nets, the horizontal half-perimeter of the column copies' nets is
 into them), exactly the 704 bits of each copy times the 110.88 um between the
 columns. The rest of the strip's logic has 119,421 um, as it had at 31 um.
 With the column copies the three horizontal layers run at 78 to 81% of their
-derated capacity, so neither the pin order nor more iterations can route the
-strip at 35 um. The review table lists it as open, with the ways out.
+derated capacity, so neither the pin order nor more iterations route the strip
+at 35 um with the platform's adjustment of 0.25 on every layer. The review
+table lists it as open, with the ways out.
+
+One more trial global route of the fourth run took the adjustment down to 0.10
+on M2 to M6. With three extra iterations it ended at an overflow of 238
+(M2 64.5%, M4 73.2%, M6 65.5% of the larger capacity, wirelength 380,187 um).
+Whether the detailed router can finish at that density was not run.
 
 What was not run
 ----------------

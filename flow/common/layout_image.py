@@ -1,4 +1,4 @@
-"""Draws the boxes from layout_image.tcl as a PNG: layout_image.py BOXES PNG."""
+"""Draws the boxes from layout_image.tcl or routed_image.tcl as a PNG: layout_image.py BOXES PNG."""
 import sys
 
 import klayout.db as db
@@ -16,6 +16,13 @@ colours = {
     "logic": 0x40b040,
     "buffer": 0xe0c020,
     "register": 0xe04040,
+    "cell": 0x505050,
+    "wire_M1": 0x6080a0,
+    "wire_M2": 0x4060ff,
+    "wire_M3": 0x40c040,
+    "wire_M4": 0xe0a020,
+    "wire_M5": 0xe04040,
+    "wire_M6": 0xc060e0,
     "pin_M3": 0xff80ff,
     "pin_M5": 0x40e0ff,
     "pin_M6": 0xffffff,

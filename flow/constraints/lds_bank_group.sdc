@@ -42,8 +42,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x32]
 
 # Boundary electrical
+#
+# The timing views for the top leave the clock pin undriven, because the view would count
+# the driver into every arc while the top drives the pin from its own tree.
 set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+if {[info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Each output drives up to about 50 um of the top's wire and one register or gate input.
 set_load 10 [all_outputs]

@@ -12,14 +12,15 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # Floorplan
 #
-# Outline from the plan, 99 x 104 um. The core keeps two rows off the south edge, so
-# that the bottom rail has room for its vias to the straps and the straps end clear of
-# the pin stubs, and 9 nm off the west and east edges, because rails that end exactly
-# on the die's edge become supply pins. That leaves 1,832 sites and 383 rows
-# (98.928 x 103.41 um). Two rows of eight 8.36 x 42 um SRAMs take the top 84 um and
-# 66.88 um of the width, which leaves a band of 19.38 um and four pockets of 8.012 um.
-export DIE_AREA = 0 0 99 104
-export CORE_AREA = 0.009 0.54 98.991 103.95
+# Outline 99 x 102.5 um. The core keeps two rows off the south edge, so that the bottom
+# rail has room for its vias to the straps and the straps end clear of the pin stubs,
+# and 9 nm off the west and east edges, because rails that end exactly on the die's
+# edge become supply pins. Whole rows end 0.17 um below the north edge. That leaves
+# 1,832 sites and 377 rows (98.928 x 101.79 um). Two rows of eight 8.36 x 42 um SRAMs
+# take the top 84 um and 66.88 um of the width, which leaves a band of about 17.7 um
+# and four pockets of 8.012 um.
+export DIE_AREA = 0 0 99 102.5
+export CORE_AREA = 0.009 0.54 98.991 102.33
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/keep.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
@@ -34,6 +35,30 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Clock tree
+#
+# Leaves of at most 20 flops within 20 um. The tree builder's own choice (30 flops within
+# 50 um) left the flops 20 ps later and the gated E4 data registers 45 ps later. The SRAM
+# clock gates are resized, taken off the root net before the tree is built and hung on
+# the register tree after it. Timing repair waits until the constraints are read again
+# with the tree built.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/clock_wire_rc.tcl
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
+export PRE_CTS_TCL = $(LEVEL_DIR)/sram_clock_gates.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/sram_clock_taps.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/grt_repair.tcl
+
+# Views
+#
+# The typical corner is read only for the top's typical timing view.
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Targets for the floorplan check
 export TARGET_UTILIZATION = 52

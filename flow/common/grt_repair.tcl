@@ -1,0 +1,42 @@
+# Repair on global-route parasitics
+#
+# Only the new and resized cells may move when they are legalized. Letting every cell
+# move shifted thousands of nets by a fraction of a um, and the incremental reroute of
+# all of them had not ended after 35 minutes.
+estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    incr changed
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "Global-route repair: $changed new or resized cells legalized"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# Figures after repair
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
