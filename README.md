@@ -23,8 +23,8 @@ on the partitions' clock-tree views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane partition -29.5 ps after its clock tree and repair; top -30.1 ps on the partitions' clock-tree views after the branch balance (estimates); bank group: see its run record | lane-cts, eb39d48; top-columns, d5d1357 |
-| Hold at FF | 8 ps uncertainty | lane met with 10 ps in hand after the tree; top -2.5 ps on the balanced tree before repair | same runs |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group +6.7 ps after its clock tree and +4.3 ps after global route and repair (SRAM paths are estimates); lane partition -29.5 ps after its clock tree and repair; top -30.1 ps on the partitions' clock-tree views after the branch balance (estimates) | bank group flow, d5e2108; lane-cts, eb39d48; top-columns, d5d1357 |
+| Hold at FF | 8 ps uncertainty | bank group and lane met with the 10 ps margin after the tree; top -2.5 ps on the balanced tree before repair | same runs |
 | Ring clock | 100 MHz, asynchronous | constrained; crossings bounded to 1 ns, the ring chains' scan pins on `ring_clk` (early run passes) | `signoff --early` at the top, 2cab81c |
 | Modes | func and shift | both constrained at every level (early runs pass) | `signoff --early`, 2cab81c |
 | Port budgets | request 450 ps in, return 500 ps out, ring 4 ns | in the SDC, held by sign-off's `sdc` check (early run passes) | `signoff --early` at the top, 2cab81c |
@@ -33,7 +33,7 @@ on the partitions' clock-tree views are estimates.
 | Permute issue | at most 4.0 cycles | 4.0 | bench `+test=workload`, 917cca5 |
 | Idle power | at most 15% of full load | 7.9% (estimate: clock-tree databases, placement parasitics, typical corner) | idle-power, eb39d48 |
 | SLVT share | at most 28% of cells | bank group 0%, lane 4.4% at placement (first floorplan) | floorplan check, 2861135 |
-| Utilization at placement | 52% bank group, 50% lane | lane 49.6% at 210 x 35 um (56.1% after the tree); bank group at 99 x 102.5 um: see its run record | lane-cts, eb39d48 |
+| Utilization at placement | 52% bank group, 50% lane | lane 49.6% at 210 x 35 um (56.1% after the tree); bank group 48.0% at 99 x 102.5 um, pending | lane-cts, eb39d48; floorplan check, d5e2108 |
 | Channels between partitions | at most 12 um | 12.0 um above and below the lane strip, 11.88 um between the columns | top-columns, d5d1357 |
 | Top outline | 1.3 : 1 | 210 x 273 um, 1.300 : 1 | top-columns, d5d1357 |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions; the top's router has M8 at zero capacity and detailed routing stops at M7 | 0b45a48 |
@@ -59,8 +59,9 @@ Open, with figures in `signoff/pending`, the run records and the review table:
   the design review table;
 - the top's global route was stopped without a figure, and the top did not
   place with the address pins at the west end;
-- detailed routing, GDS, static IR drop and full sign-off runs of the lane
-  partition and the top; flat timing and the clock report have run only on
+- the bank group's utilization (48.0% against 52%), and its detailed route,
+  which was running at the end of this work (global route without overflow);
+- detailed routing, GDS, static IR drop and full sign-off runs of every level; flat timing and the clock report have run only on
   clock-tree databases with estimated parasitics (`runs/clock_and_flat_timing.rst`).
 
 The project's own checks are in `checks/` (`doc/checks.rst`): the four-state
