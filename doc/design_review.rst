@@ -73,7 +73,7 @@ Findings on the plan
      - serious
      - The skid buffer is gone and the broadcast has one copy a side. The lane partition is sized from its registers at 210 x 31 um, which makes the outline 210 x 273 um, exactly 1.3 : 1.
      - Cell count at the first synthesis (sign-off ``size``), utilization of the placed ``lds_lane`` by the floorplan check
-     - Missed: 56.7% against 50% at placement, listed as pending (runs, Lane partition through placement)
+     - Met at 210 x 35 um: 49.6% at placement (runs, Lane partition: column pins, clock tree and global route); 56.7% at the first 31 um
    * - 9
      - The lane partition's south edge carries two groups' traffic and all 1,351 port pins, 3,300 to 3,950 pins in 210 um, 69 to 82% of its M3 and M5 slots at two-track spacing.
      - serious

@@ -314,7 +314,7 @@ over the core area less the macros.
      - 4,678
      - 46%
      - 52%
-     - 46.5% (15,282 cells synthesized)
+     - 48.0% at 99 x 102.5 um (15,282 cells synthesized; 46.5% at 99 x 104 um)
    * - ``lds_lane``
      - 21,000
      - 5,045
@@ -322,7 +322,7 @@ over the core area less the macros.
      - 6,510
      - 50%
      - 50%
-     - 56.7% (after timing repair)
+     - 49.6% at 210 x 35 um, placed before repair (56.7% at 31 um after repair)
    * - ``lds_top`` own
      - 10,000
      - 4,415
