@@ -131,7 +131,10 @@ table lists it as open, with the ways out.
 One more trial global route of the fourth run took the adjustment down to 0.10
 on M2 to M6. With three extra iterations it ended at an overflow of 238
 (M2 64.5%, M4 73.2%, M6 65.5% of the larger capacity, wirelength 380,187 um).
-Whether the detailed router can finish at that density was not run.
+The same adjustment on the middle pins, on a fifth run (placement and tree
+again with the pins of the runs that stand; after its tree -15.1 ps with a second
+setup pass, hold met with 531 cells), did not converge in thirty extra
+iterations and was stopped. No detailed route was run.
 
 What was not run
 ----------------
