@@ -181,8 +181,13 @@ Findings from the runs
      - open (29.5 ps)
    * - The top's global route on the column floorplan. Over the partitions the top has only M7, which runs north to south, and the global router counts about half of M7's tracks there (6.4 an um), since every partition obstructs M6 below it. The 1,247 request nets that a column's two groups share leave the strip's north edge and cross it on M7 to the south channel, and 1,350 port nets cross groups 2 and 3. Each set alone overflows (16,354 and 8,820), and all nets together by at least 43,559 after 5 extra iterations, with the ports already under their lane pins.
      - serious
-     - Open. The shared request fields need pins on the strip's south edge too, so that they cross inside the strip on M3 and M5 (27 to 61% used there) rather than on the top's M7. That changes the lane strip's ports and is to be reviewed before the RTL changes. A first count for that review: the south edge would carry 3,488 pins instead of 2,080, 68% of its 5,100 slots at two-track spacing on M3 and M5, above the plan's half. The port nets need about 6% more M7 than the router gives, and the partitions' pins should keep clear of the gcell columns under the top's M7 straps.
-     - Global route of ``lds_top``
+     - The halving is the global router's rule for a layer whose via to the layer above is wider than 0.8 of its pitch (``VIA78``, 54 nm on 64 nm), applied over every gcell that a block obstructs on the layer below. No signal via leaves M7 upward in the top and none goes down over a partition, so the rule has nothing to protect there. The top's routing script now marks the default vias of M1 to M6 only, which leaves M7 out of the rule: the router counts 1,219,661 M7 tracks instead of 571,851, and the vertical overflow over the partitions fell to 12 to 27. The RTL change first proposed here (south-edge pins for the shared request fields) is therefore not needed. What overflows now is horizontal, at the middles of the channels, which every return bit of a side must cross (next row).
+     - Global route of ``lds_top``, M7 at its full track count
+     - fixed for M7; channels open
+   * - The top's channels at their middles. Each side's 512 return bits run from the two groups' bands, which lie on either side of x = 105 um, to the E7 OR in the channel and on to the lanes' pins, so every bit crosses the channel's middle once whatever the order of the lanes' pins: 512 between x = 95 and 112 um and at least 448 between 85 and 125 um, with about 56 request bits besides. The global router gives a channel about 500 horizontal tracks after the rails, the straps and the reserves. With M7 counted in full, the top's route still overflows by about 24,000 after 10 extra iterations, all of it round the channels' middles, and a trial that kept every cell out of the middle 40 um of both channels did no better (24,737).
+     - serious
+     - Open. The channel needs about 14 um against the 12 um limit. Moving the OR into the strip moves the same 512 crossings into the strip's horizontal layers, which are already full (lane partition row). Ways to be worked by the review: half of each side's return crossing below the south groups and above the north ones (bands outside the groups, which change the outline), a strip that carries both the request copies and the return crossings with the outline grown at its ends to keep 1.3 : 1, or another split of the banks among the groups (against the requirements' split).
+     - Global route of ``lds_top``, trial with the channels' middles clear
      - open
 
 Second review of the plan

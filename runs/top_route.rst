@@ -108,18 +108,87 @@ A third trial let the router end with congestion, so that detailed routing
 could use M7's real tracks (the nets need about 47% of them). Its extra
 iterations took more than 10 minutes each, and it was stopped after 3.
 
+M7 at its full track count
+--------------------------
+
+The router's rule halves a layer over every gcell that a hardened block
+obstructs on the layer below, when the layer's default via to the layer above
+is wider than 0.8 of its pitch, so that the detailed router has room beside
+the wide vias. It takes as default vias those that carry the ``OR_DEFAULT``
+property, or, when none does, the first via above each layer. On this kit
+``VIA78`` is 54 nm on M7's 64 nm pitch (0.84), so M7 over every partition kept
+half its tracks. No signal via leaves M7 upward in the top, since M8 carries
+only the grid, and over the partitions none goes down, since they obstruct M6,
+so the wide vias that the rule allows for never stand there.
+
+``fastroute.tcl`` now gives the property to the first via above each layer from
+M1 to M6, the vias that the router took already, and to none above M7. The
+trial below is the clock-tree database of run top-west (the partitions' views
+from their clock-tree databases), routed again with only that change, at one
+thread. The router's resource table:
+
+.. code-block:: text
+
+   Layer     Direction    Original Resources    Derated Resources
+   M7 (before) Vertical       723667              571851
+   M7 (after)  Vertical      1388178             1219661
+
+The vertical overflow over the partitions went away: after 5 extra iterations
+the report held 10,020 gcells (below its limit, so the figure is whole) with an
+overflow of 27,598, of which 27 were vertical. After 25 extra iterations it
+was 17,146, with 12 vertical. The trial was stopped there, since the router
+had started a second round of 30 iterations with the clock nets' wide rule
+taken off.
+
+What is left is horizontal. After 25 iterations 1,007 of the overflow lay in
+the south channel and 707 in the north one, and 13,426 over the top rows of
+the groups next to the channels and 1,636 over the strip, where no horizontal
+layer is free (capacity 0): nets that the router pushed out of a full channel.
+All of it lies between x = 55 and 140 um, around the channels' middles, and
+the nets in it are the side returns (``u_return_pipe_g01`` and
+``u_return_pipe_g23``, ``first_group_data`` and ``second_group_data``) and
+the port buffers' nets. Each of a side's 512 return bits runs from its group's
+band to the E7 register and on to its lane's pin, and since the two groups of
+a side lie on either side of x = 105 um, every bit crosses the channel's middle
+once, whatever the order of the lanes' pins. Counted from the pins' places, at
+least 448 of them pass every x between 85 and 125 um, and 512 between 95 and
+112 um. The router gave a channel gcell row 19 to 28 tracks of M2, M4 and M6
+there, about 500 across the channel's 12 um.
+
+Trial: channels' middles without cells
+--------------------------------------
+
+If the cells' pins and local nets took the track at the channels' middles, a
+middle without cells would route. This trial placed the top again with hard
+placement blockages over x = 85 to 125 um in both channels, cut row by row
+round the taps, end caps and root gates (179 pieces; a soft blockage kept out
+only about half of the cells), and with M4 and M6, which reach no cell pin in
+the top, at a 5% reserve instead of 10%. Placement left 22 movable cells
+there. After the clock tree setup was +0.78 ps and hold +6.68 ps (estimates on
+the clock-tree views), with 1,804 hold buffers.
+
+The global route did not improve: 25,031 over capacity after 5 extra
+iterations and 24,737 after 10 (24,046 without the blockages), in the same
+place, x = 60 to 140 um. The trial was stopped there, and the blockages and
+the lower reserves were taken out of the flow again. The shortage is the
+channel's own track: a gcell row of the channel has about 24 horizontal
+tracks after the rails, the straps and the reserves, about 500 across the
+12 um, against at least 512 return bits and about 56 request bits that must
+pass.
+
 What this leaves
 ----------------
 
-With the router's view of M7 over the partitions, the top routes only if fewer
-nets cross a partition. The request fields that a column's two groups share
-can get pins on the strip's south edge as well, so that they cross inside the
-strip on M3 and M5, which run at 27 to 61% there, instead of on the top's M7.
-That removes the 1,247 crossing nets and is an RTL change to the strip's
-ports, to be reviewed first. The 1,350 port nets over groups 2 and 3 need
-about 6% more M7 than the router gives them. The partitions' pins should also
-keep clear of the gcell columns under the top's M7 straps. All three are listed
-in the review table.
+With M7 counted in full, the nets that cross the partitions fit, and the
+proposed south-edge pins for the shared request fields (an RTL change to the
+strip's ports) are no longer needed. The top's route now fails where each
+side's return crosses the middle of its channel. Every bit of the 512 crosses
+x = 105 um once whatever the lanes' order, because the two groups of a side
+lie on either side of it and their E7 OR sits in the channel between. The
+channel would need about 14 um to carry them with the flow's reserves, and
+the limit is 12 um. Moving the OR into the strip would put the same crossing
+in the strip, whose horizontal layers are already full. The way out needs the
+architecture review (review table, Later architecture changes).
 
 What was not run
 ----------------

@@ -29,11 +29,11 @@ cts-lane:
 grt-lane:
 	$(lane_orfs) grt
 
-# Detailed routing, then fill and the GDS
+# Detailed routing (6 threads), then fill and the GDS
 route-lane:
-	$(lane_orfs) route
+	$(lane_orfs) NUM_CORES=6 route
 
-final-lane:
+final-lane: route-lane
 	$(lane_orfs) finish
 
 pins-lane:
