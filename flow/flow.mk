@@ -85,10 +85,9 @@ image-bank-group:
 
 # Picture of the routed block, build/lds_bank_group/routed.png
 image-routed-bank-group:
-	$(call orfs,lds_bank_group) run RUN_LOG_NAME_STEM=routed_image \
-	  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/routed_image.tcl \
-	  ROUTED_ODB=$(or $(ROUTED_ODB),$(call results,lds_bank_group)/6_final.odb) \
-	  IMAGE_BOXES=$(PROJECT_DIR)/build/lds_bank_group/routed_boxes.txt
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/routed_boxes.py \
+	  $(or $(ROUTED_GDS),$(call results,lds_bank_group)/6_final.gds) \
+	  $(PROJECT_DIR)/build/lds_bank_group/routed_boxes.txt
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/layout_image.py \
 	  $(PROJECT_DIR)/build/lds_bank_group/routed_boxes.txt $(PROJECT_DIR)/build/lds_bank_group/routed.png
 

@@ -192,6 +192,39 @@ estimates.
      - 2,477.5 (15,855 cells)
      - d120f11 (lane pins of the lane-route run)
      - Top with the west pin block: placement, clock tree and a trial global route
+   * - top-m7
+     - lds_top
+     - global route of top-west's clock-tree database with M7 counted in full
+     -
+     -
+     -
+     - 17,146 after 25 extra iterations (12 vertical), stopped
+     -
+     -
+     - 02a39be
+     - Top with the west pin block: placement, clock tree and a trial global route
+   * - top-clear
+     - lds_top
+     - placement, clock tree, trial global route with the channels' middles clear
+     - +0.78
+     - 0
+     - +6.68
+     - 24,737 after 10 extra iterations, stopped
+     -
+     -
+     - 02a39be and the trial's blockages (taken out)
+     - Top with the west pin block: placement, clock tree and a trial global route
+   * - lane-first-pass
+     - lds_lane
+     - detailed route to pass 4, fill, GDS, sign-off
+     - -59.6
+     - -684
+     - +3.5
+     - 0 (earlier global route)
+     - 7,861
+     - 3,947.3
+     - 02a39be
+     - First pass to GDS: lane partition and bank group
 
 Records
 =======
@@ -208,5 +241,6 @@ Records
 - Top with the west pin block: placement, clock tree and a trial global route
 - Bank group through routing
 - Lane partition through routing
+- First pass to GDS: lane partition and bank group
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

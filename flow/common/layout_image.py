@@ -63,5 +63,8 @@ for kind, colour in colours.items():
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 1000, 1050)
+# 1,000 pixels wide, and as tall as the die's shape asks, with a small margin
+die = top.dbbox()
+height = max(200, round(1000 * die.height() / die.width() * 1.05))
+view.save_image(png_file, 1000, height)
 print(f"Image: {png_file} from {count} boxes")

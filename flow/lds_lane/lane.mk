@@ -61,10 +61,8 @@ image-lane:
 
 # Picture of the routed strip, build/lds_lane/routed.png
 image-routed-lane:
-	$(lane_orfs) run RUN_LOG_NAME_STEM=routed_image \
-	  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/routed_image.tcl \
-	  ROUTED_ODB=$(or $(ROUTED_ODB),$(call results,lds_lane)/6_final.odb) \
-	  IMAGE_BOXES=$(PROJECT_DIR)/build/lds_lane/routed_boxes.txt
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/routed_boxes.py \
+	  $(or $(ROUTED_GDS),$(call results,lds_lane)/6_final.gds) $(PROJECT_DIR)/build/lds_lane/routed_boxes.txt
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/layout_image.py \
 	  $(PROJECT_DIR)/build/lds_lane/routed_boxes.txt $(PROJECT_DIR)/build/lds_lane/routed.png
 

@@ -1,0 +1,124 @@
+First pass to GDS: lane partition and bank group
+================================================
+
+These runs took the lane partition and the bank group from their global-routed
+databases through a detailed route of fixed length, fill, the final report
+and the GDS, and then ran ``signoff`` whole on each. Neither route is clean, so
+neither level is signed off. The runs show what the first sign-off finds
+besides the routing, and they give the first extracted timing, power and
+static drop of a partition. The top was not routed (runs, Top with the west
+pin block).
+
+Settings
+--------
+
+The lane's detailed route stalled between 10,800 and 12,900 markers in the
+earlier record, and the bank group's took about 20 minutes a pass, so both
+routes now stop after a fixed pass (``DETAILED_ROUTE_END_ITERATION``): pass 4
+for the lane at 6 threads and pass 10 for the bank group at 8. Antenna repair
+after detailed routing is left out, since each round would route the block
+again. The bank group's global route ends 8 over capacity, and
+``flow/common/grt_allow_overflow.tcl`` lets every global route and antenna
+repair of that stage end with overflow. Without it, the stage stopped twice:
+on the route after power recovery (``GRT-0116``), and after the antenna
+repair on the parasitics estimate (``EST-0005``), because each call clears the
+router's permission.
+
+Lane partition
+--------------
+
+The route started from the global-routed database of the earlier record
+(commit cd4e7aa's flow; the pin script of 133414c places every pin alike). At
+6 threads its first four passes gave exactly the counts of the 4-thread route,
+and the fifth went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Violations
+     - 23,903
+     - 12,330
+     - 12,917
+     - 8,678
+     - 7,860
+   * - Time (min)
+     - 26
+     - 33
+     - 31
+     - 35
+     - 24
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7860.
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0    504      0    260      0     53      0
+   EOL                 85      0    281      0    191      0    126      0     13
+   Metal Spacing       89      0    411      0     90      0    113      0     13
+   Short              314     58    964     28    448     24    385      8     17
+   eolKeepOut         396      0    978      0   1284      0    654      0     66
+
+The picture (``images/lane_routed.png``) draws the wires of M2 to M6 from the
+GDS, M6 last. M6 covers nearly the whole strip with horizontal runs, which is
+the shortage of horizontal track that the earlier records describe.
+
+The final report and the GDS followed in 6 minutes. ``signoff run`` took 24
+minutes at 6 threads; a second whole run, with ``--record``, gave
+``runs/signoff.csv`` its first figures of the strip, after an allowance for
+the 34 unread byte-offset inputs was added (next section). Its verdict is
+FAIL, and each failing check stands in ``signoff/pending``:
+
+.. list-table:: Sign-off of the lane partition, routed after pass 4
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing
+     - 7,861 router markers (cut shorts, cut spacing, metal spacing)
+   * - drc
+     - 607 markers in the deck's sampled windows (36 of 84), M4 and M5 spacing and bends
+   * - lvs
+     - 200 shorts (the deck-free trace of the GDS's metal to the cells' pins)
+   * - slack
+     - setup -59.6 ps at SS on 31 of 10,150 endpoints, output setup -17.4 ps; hold +3.5 ps at FF
+   * - electrical
+     - 83 pins over the 0.32 ns slew limit at SS (worst 0.446 ns), one over the capacitance limit
+   * - clocks
+     - clock slew 66.9 ps at TT on 2 of 5,070 pins, against 60 ps; latency 304 ps at SS, skew 61 ps
+   * - gatesim
+     - the ring test fails on the routed netlist from every start, the other 15 runs pass
+   * - ir
+     - passes: 3.84 mV, 0.55% of 0.7 V against the partition's 0.8%, at 12.0 mW
+   * - passing
+     - lock, design, bench, coverage, mutants (90% and 80%), size, structure, equiv, rtl, crossings, placement, grid, parasitics, corners, power, constrained, sdc, exceptions
+
+Most of the misses follow from the unfinished route. The worst setup path
+(``u_pass.pending[2]`` to the east column's bank write enable) crosses the
+strip, and the slew misses sit on long request nets. The static drop is the
+first measured one, with the M6 straps every 10.8 um; it is within the
+partition's share.
+
+Two findings do not come from the route. The structure check listed 34 unread
+inputs: bits 1:0 of each lane's address and of the offset, which the interface
+ignores (Interface, section Addresses). They are now listed under
+``[[allow]]`` in ``signoff/lds_lane.toml`` with that reason. The gate-level
+run of the ring test on the routed netlist returns one beat late from 3,090 ns
+on (tag 64 where 63 is due), from every start, while the synthesized netlist
+passes the same run and the equivalence and RTL checks pass. The cause has not
+been found; it is listed in ``signoff/pending``.
+
+Bank group
+----------
+
+BANK_GROUP_RESULTS
+
+What failed or was not run
+--------------------------
+
+NOT_RUN
