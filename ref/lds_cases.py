@@ -407,6 +407,43 @@ def recheck(program, rng, dwords):
         program.load(0xFFFF, addresses_for(beat + [beat[0]] * (LANES - len(beat))))
 
 
+def one_bit_pairs(program, rng):
+    """Full loads in which two lanes' addr[15:2] differ in one bit, for every lane pair and bit.
+
+    A row bit puts the pair in one bank on two dwords, so the beat takes two passes and
+    req_ready falls at once. A bank bit puts the pair in two banks, and a lower third lane
+    holds the upper lane's bank on another dword, so the upper lane must wait for the second
+    pass and read its own word there. Every other lane has a bank to itself.
+    """
+    offset = rng.getrandbits(16)
+    row = rng.randrange(512)
+    base = [row << 5 | bank for bank in range(BANKS)]
+    flips = [0] + [1 << bit for bit in range(5, 14)]
+    rewrite(program, rng, [((port ^ flip) + (offset >> 2)) % DWORDS for port in base for flip in flips])
+
+    for low in range(LANES):
+        for high in range(low + 1, LANES):
+            for bit in range(14):
+                bank = rng.randrange(BANKS)
+                ports = [None] * LANES
+                ports[low] = base[bank]
+                ports[high] = base[bank] ^ 1 << bit
+                if bit < 5:
+                    # lane 1 always leads its bank in the first pass
+                    if high == 1:
+                        continue
+                    third = rng.choice([lane for lane in range(high) if lane != low])
+                    ports[third] = ports[high] ^ rng.choice(flips[1:])
+
+                taken = {port % BANKS for port in ports if port is not None}
+                spare = rng.sample([b for b in range(BANKS) if b not in taken], LANES)
+                for lane in range(LANES):
+                    if ports[lane] is None:
+                        ports[lane] = base[spare[lane]] ^ rng.choice(flips)
+                addresses = [port << 2 | rng.randrange(4) for port in ports]
+                assert program.load(0xFFFF, addresses, offset=offset) == 2
+
+
 def busy_all_groups(program, rng, beats):
     """Back-to-back stores and loads that reach all four bank groups."""
     for _ in range(beats // 2):
@@ -619,6 +656,9 @@ def test_conflicts(program, rng):
         else:
             program.store(mask, addresses_for(dwords, 0, rng))
         program.load(0xFFFF, addresses_for(known_conflict_free(program, rng)))
+
+    # lane pairs one address bit apart
+    one_bit_pairs(program, rng)
     program.drain()
 
 

@@ -113,6 +113,31 @@ on (tag 64 where 63 is due), from every start, while the synthesized netlist
 passes the same run and the equivalence and RTL checks pass. The cause has not
 been found; it is listed in ``signoff/pending``.
 
+The lane-level mutant run (the strip tested through the top's bench) caught
+27 of 30 mutants and 16 of 20 in control logic, which passes the bar, but
+seven survived. Two of them, a stuck bit in the same-dword compare of two lane
+pairs, showed that no case put two lanes on dwords one address bit apart. The
+``conflicts`` case now sweeps every lane pair and every bit of ``addr[15:2]``
+with full-mask loads (1,675 two-pass beats, ``ref/lds_cases.py``), and the
+lane's run then caught 29 of 30 (``--only mutants``, seed unchanged). The top's
+run stayed at 27 of 30 and 17 of 20 with the same survivors as before
+(runs, RTL, testbench, coverage and mutants). The five lane survivors left,
+read against the RTL, change no port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no test at the ports catches it
+   * - ``read_first`` inverted in the read-pending term
+     - the term only drives the stage clock gate's enable, and the one edge that it closes loads nothing, so only power changes
+   * - west column's data and return-bank loads stuck at 1 (two mutants)
+     - the extra loads only change fields that are read with a write or return enable, and every pass that sets one loads the register anyway
+   * - E1 load enable stuck at 1
+     - E0 changes only when a beat is accepted, and E1 loads at the next edge anyway
+   * - return tracking not cleared by reset
+     - the strip's clock runs through reset, so the tracking drains in any reset of the specification's 40 ns minimum; only an illegal 2-cycle reset shows it
+
 Bank group
 ----------
 

@@ -743,7 +743,8 @@ module lds_tb;
     // review findings that they cover:
     //   basic      every operation, broadcast, same-dword stores, address bits 1:0 (7),
     //              empty exec masks for every operation (12), permute protocol violations
-    //   conflicts  beats of 1 to 16 passes followed at once by conflict-free loads (1)
+    //   conflicts  beats of 1 to 16 passes followed at once by conflict-free loads (1), and
+    //              every lane pair on two dwords one address bit apart
     //   gaps       idle gaps of 1 to 50 cycles before a beat (2)
     //   permutes   inactive and colliding lanes, stale registers read after a load left
     //              another word on the bank's SRAM output, offsets, and the sequence of
