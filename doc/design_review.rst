@@ -166,9 +166,9 @@ Findings from the runs
      - open
    * - The bank group's detailed route. After two passes 8,200 violations remain, nine in ten of them end-of-line, short and spacing markers on M2 to M4 in the band between 6 and 16 um, where the return select's AND-OR cells reach 24 pins per um2 (31 at most) and M3 runs at 77 to 81% of its derated capacity. A screen that moved a third of the band's sites out left the band's count unchanged and raised the pockets'.
      - serious
-     - Open. The markers follow the wiring through the band rather than its cells. To be tried: more reserve on M2 and M3 over the band alone, fewer hold cells on the SRAM inputs, and a return select mapped into fewer, larger cells.
-     - Detailed route of ``lds_bank_group``
-     - open
+     - Open. The markers follow the wiring through the band rather than its cells. The first pass to GDS routed on through eleven passes and fell steadily to 935 markers, 921 of those that sign-off counts in the band, so the band routes slowly rather than not at all. To be tried: more reserve on M2 and M3 over the band alone, fewer hold cells on the request inputs and SRAM inputs, and a return select mapped into fewer, larger cells.
+     - Detailed route of ``lds_bank_group``, first pass to GDS
+     - open (929 markers)
    * - The top's clock tree put the partitions' registers 30 to 80 ps before its own, counted with their views' insertion delay, and the lane's request pins missed by 86.8 ps.
      - serious
      - A script after the tree delays each early branch at its root, counting a partition's clock pin with its view's insertion delay, per clock. On the trial top the worst slack went to -30.1 ps.

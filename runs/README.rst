@@ -225,6 +225,17 @@ estimates.
      - 3,947.3
      - 02a39be
      - First pass to GDS: lane partition and bank group
+   * - bank-group-first-pass
+     - lds_bank_group
+     - global route, detailed route to pass 10, fill, GDS, sign-off
+     - -186.6
+     - -1,551
+     - +4.0
+     - 8
+     - 929
+     - 2,330.0
+     - 02a39be
+     - First pass to GDS: lane partition and bank group
 
 Records
 =======

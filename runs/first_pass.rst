@@ -141,9 +141,117 @@ read against the RTL, change no port:
 Bank group
 ----------
 
-BANK_GROUP_RESULTS
+The bank group started from the clock-tree database of run C in the earlier
+record (the flow as committed, 15,282 cells at synthesis). Its global route
+ended 8 over capacity as before (wirelength 305,887 um), and the repair on
+global-route parasitics left setup at -143.8 ps and hold at +10.0 ps. The
+setup repair had reached -4.6 ps before the hold repair added 109 hold cells.
+Detailed routing at 8 threads converged slowly but steadily:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Violations
+     - 23,376
+     - 11,198
+     - 10,232
+     - 3,948
+     - 2,618
+     - 1,976
+     - 1,536
+     - 1,336
+     - 1,202
+     - 1,047
+     - 935
+   * - Time (min)
+     - 15
+     - 19
+     - 16
+     - 21
+     - 15
+     - 16
+     - 16
+     - 15
+     - 13
+     - 18
+     - 24
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 935.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0     32      0     13      0      4      0
+   EOL                  0     56      0     33      0     16      0      2      0      1
+   Metal Spacing        2     22      0     47      0     13      0      3      0      1
+   Short                0    137      4     69      0     23      0      4      0      1
+   eolKeepOut           0    237      0    108      0     81      0     15      0      6
+
+Passes 8 to 10 took longer because the machine also ran the lane's sign-off
+and CI. The picture (``images/bank_group_routed.png``) draws M2 to M6 from the
+GDS. The SRAMs are not drawn, since the kit's GDS leaves their cells empty:
+M6 crosses them with the request broadcast, and M5 runs up the pockets.
+
+``signoff run`` took 10 minutes at 8 threads, with ``--record``. Its verdict
+is FAIL, and each failing check stands in ``signoff/pending``:
+
+.. list-table:: Sign-off of the bank group, routed after pass 10
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing
+     - 929 router markers, 921 of them in the band between y = 5 and 15 um
+   * - drc
+     - 26 markers in the deck's sampled windows (M4, M6 and V4 spacing)
+   * - lvs
+     - 36 shorts; the SRAMs are black boxes with their LEF pins
+   * - slack
+     - setup -186.6 ps at SS on 57 of 3,959 endpoints (estimates where a path touches an SRAM); hold +4.0 ps at FF
+   * - clocks
+     - port skew 53.3 ps at SS against 50 ps, on 57 of 1,291 port registers; latency 333 ps, skew 109 ps
+   * - electrical
+     - 83 pins over the 0.32 ns slew limit at SS (worst 0.399 ns)
+   * - ir
+     - passes: 4.93 mV, 0.70% against the partition's 0.8%, at 12.2 mW
+   * - passing
+     - lock, design, bench, gatesim, coverage, mutants (100% and 80%), size, structure, equiv, rtl, crossings, placement, macros, grid, parasitics, corners, power, constrained, sdc, exceptions
+
+The worst path runs from the request input ``xbar_req_data[506]`` to its E4
+register. Its 550 ps input budget is followed by three ``HB4xp67`` hold cells
+that the repair after global routing added, 218, 194 and 106 ps at SS, so the
+data reaches the register 184 ps late. The E4 data registers sit behind the
+group's clock gate, whose branch reaches them up to 53 ps after the ports'
+mean arrival, so the fast corner asks for hold delay at those inputs, and the
+delay cells are about three times slower at SS than at FF. The port skew miss
+is the same branch. A first fix is to bring the gated branch to the mean
+arrival, so that the inputs need no delay cells, rather than to add margin.
 
 What failed or was not run
 --------------------------
 
-NOT_RUN
+- Neither route is clean. Both were stopped after a fixed pass, so the
+  drc, lvs and routing figures count what was left, and the deck ran on
+  sampled windows (36 of 84 on the strip).
+- Antenna repair after detailed routing was left out. signoff has no antenna
+  rules for this kit, so nothing judged antennas.
+- The lane's gate-level ring test fails on the routed netlist; the cause is
+  not found.
+- No views were written from the routed partitions, and the top was not
+  routed, so there is no top GDS, no whole sign-off of the top, and no flat
+  timing or clock report on routed parasitics. The scan shift run passed on
+  the lane's routed netlist (32 chains, 0 mismatches, ``make scan-shift
+  LEVEL=lds_lane ODB=.../6_final.odb``); the bank group's was not run.
+- Timing through the SRAMs rests on their typical-only view and is an
+  estimate.

@@ -1,7 +1,8 @@
 """Boxes of a routed level's GDS for layout_image.py: routed_boxes.py GDS BOXES.
 
 The die, the macros, the standard cells (taps, fill and decaps left out) and the signal
-and supply wires of M2 to M6 drawn in the level's own cell. Vias are left out.
+and supply wires of M2 to M6 drawn in the level's own cell. Vias are left out, and so are
+the SRAMs, whose cells the kit leaves empty in the GDS.
 """
 import sys
 
@@ -33,6 +34,8 @@ with open(boxes_file, "w") as out:
     for inst in top.each_inst():
         name = inst.cell.name
         if name.startswith(left_out):
+            continue
+        if inst.dbbox().empty():
             continue
         kind = "macro" if name.startswith("fakeram") else "cell"
         out.write(line(kind, inst.dbbox()))

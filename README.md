@@ -23,8 +23,8 @@ on the partitions' clock-tree views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group +1.1 ps after its clock tree, -55.1 ps after global route and hold repair (SRAM paths, estimates); lane partition -3.2 ps after global route and repair; top -14.4 ps after its tree on the partitions' clock-tree views (estimate). No level is routed | bank-group-route A and C, 5378d27; lane-route, cd4e7aa; top-west, d120f11 |
-| Hold at FF | 8 ps uncertainty | bank group +6.4 ps after its tree, -20.7 ps after global route and repair; lane +9.7 ps after global route and repair; top +4.3 ps after its tree (estimate) | same runs |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane partition -59.6 ps after extraction of its first, unfinished route (sign-off); bank group -186.6 ps after extraction of its first, unfinished route (sign-off; SRAM paths are estimates), on request inputs that carry hold cells; top +0.78 ps after its tree on the partitions' clock-tree views (estimate), not routed | lane-first-pass and bank-group-first-pass, 02a39be; top-clear, 02a39be |
+| Hold at FF | 8 ps uncertainty | lane +3.5 ps (sign-off, unfinished route); bank group +4.0 ps (sign-off, unfinished route); top +6.7 ps after its tree (estimate) | same runs |
 | Ring clock | 100 MHz, asynchronous | constrained; crossings bounded to 1 ns, the ring chains' scan pins on `ring_clk` (early run passes) | `signoff --early` at the top, 2cab81c |
 | Modes | func and shift | both constrained at every level (early runs pass) | `signoff --early`, 2cab81c |
 | Port budgets | request 450 ps in, return 500 ps out, ring 4 ns | in the SDC, held by sign-off's `sdc` check (early run passes) | `signoff --early` at the top, 2cab81c |
@@ -37,40 +37,45 @@ on the partitions' clock-tree views are estimates.
 | Channels between partitions | at most 12 um | 12.0 um above and below the lane strip, 11.88 um between the columns | top-columns, d5d1357 |
 | Top outline | 1.3 : 1 | 210 x 273 um, 1.300 : 1 | top-columns, d5d1357 |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions; the top's router has M8 at zero capacity and detailed routing stops at M7 | 0b45a48 |
-| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | pending (needs `signoff` on the routed levels) | |
+| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | lane 0.55% (3.84 mV at 12.0 mW, sign-off); bank group 0.70% (4.93 mV at 12.2 mW, sign-off); top not run | lane-first-pass and bank-group-first-pass, 02a39be |
 | Size | about 107,000 placed cells, 64 SRAMs | synthesis 4 x 15,282 + 18,434 + 10,747 cells; top 15,855 cells after its tree, 64 SRAMs | bank-group-route C, lane-route, top-west |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff --only coverage`, 32c68cf |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants`, 917cca5 |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 17 of 20; lane partition 29 of 30, 16 of 20 | `signoff --only mutants`, 917cca5 (top) and 7a67e47 (lane) |
 
 ## Status
 
 Revision a0 has its RTL, testbench, reference model, Murphi models, constraints
 by mode and the flow of every level through global routing. The RTL is frozen
 from commit 32c68cf, where the bench reaches 100% of lines and branches at
-every level. Nothing is signed off: no level has a clean detailed route, so
-there is no GDS, and `signoff` has run only its early, design, bench, coverage
-and mutant checks.
+every level. Nothing is signed off. The lane partition and the bank group have
+each been taken once to GDS with a detailed route of fixed length and run
+through `signoff` whole (`runs/first_pass.rst`). Both runs fail, mostly on
+what the unfinished routes leave, and each miss stands in `signoff/pending`.
+The top has not been routed.
 
 Open, with the run records and the review table:
 
-- The lane partition routes globally without overflow only with thin
-  reserves (5 to 20%), and its detailed route stalls between 10,800 and
-  12,900 violations (`runs/lane_route.rst`). The column copies leave the
-  strip's horizontal layers without spare track; the ways out are in the
-  review table and need an architecture review.
-- The bank group's detailed route leaves 8,200 violations after two passes,
-  at the return select's dense pins, and the flow as committed ends its global
-  route 8 over capacity (`runs/bank_group_route.rst`). Its utilization is
-  48.0% against 52% (`signoff/pending`).
-- The top places with the address block at the west end, but its global route
-  overflows over the partitions, where only M7 is free and the router counts
-  about half of its tracks (`runs/top_route.rst`). Pins on the strip's south
-  edge for the request fields that both groups of a column share would remove
-  the 1,247 nets that cross the strip; that changes the strip's ports and
-  needs the review first.
-- GDS, static IR drop (the lane's M6 straps are now every 10.8 um), whole
-  sign-off runs in both modes and corners, flat timing and the clock report on
-  routed parasitics have not been run.
+- The lane partition's detailed route leaves 7,860 markers after its fifth
+  pass. The column copies leave the strip's horizontal layers without spare
+  track; the ways out need an architecture review. Its static drop (0.55%)
+  and hold (+3.5 ps) are within their limits, setup misses by 59.6 ps. The
+  ring test fails on its routed netlist in the gate-level run (one beat late),
+  and the cause is not found.
+- The bank group's detailed route leaves 929 markers after its eleventh pass,
+  nearly all in the band where the return select's pins are densest. Its
+  static drop (0.70%) and hold (+4.0 ps) are within their limits. Setup misses
+  by 186.6 ps, because the request inputs of the gated E4 registers carry hold
+  delay cells (up to about 520 ps at SS), and the same gated branch misses the
+  port skew limit by 3.3 ps. Its utilization is 48.0% against 52%
+  (`signoff/pending`).
+- The top's global router now counts M7 over the partitions in full, and the
+  nets that cross the partitions fit. What overflows is each side's return,
+  all 512 bits of which cross the middle of their 12 um channel
+  (`runs/top_route.rst`). A channel would need about 14 um; the ways out are in
+  the review table and need an architecture review.
+- Not run: the top's route, GDS and sign-off, views from the routed partitions,
+  flat timing and the clock report on routed parasitics. The scan shift run
+  passes on the lane's routed netlist (32 chains).
 
 The project's own checks are in `checks/` (`doc/checks.rst`): the four-state
 reset run, the scan shift run of every chain, the clock report, flat timing
