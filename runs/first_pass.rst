@@ -248,10 +248,15 @@ What failed or was not run
   rules for this kit, so nothing judged antennas.
 - The lane's gate-level ring test fails on the routed netlist; the cause is
   not found.
-- No views were written from the routed partitions, and the top was not
-  routed, so there is no top GDS, no whole sign-off of the top, and no flat
-  timing or clock report on routed parasitics. The scan shift run passed on
-  the lane's routed netlist (32 chains, 0 mismatches, ``make scan-shift
-  LEVEL=lds_lane ODB=.../6_final.odb``); the bank group's was not run.
+- The partitions' views (LEF and a Liberty view of each corner, each in a
+  session of its own) were written from the routed databases after two faults
+  in ``write_views.tcl`` were fixed (it did not load the flow's helper
+  procedures, and the flow's Liberty reader overwrote its ``corner``
+  variable), but the top was not placed or routed on them. There is
+  no top GDS, no whole sign-off of the top, and no flat timing or clock report
+  on routed parasitics.
+- The scan shift run passed on both routed netlists: 32 chains of the lane
+  and 8 of the bank group, with no mismatch (``make scan-shift LEVEL=...
+  ODB=.../6_final.odb``).
 - Timing through the SRAMs rests on their typical-only view and is an
   estimate.

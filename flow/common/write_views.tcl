@@ -7,15 +7,16 @@ foreach name {CORNERS VIEW_SOURCE PROJECT_SDC} {
     error "Views: $name is not set"
   }
 }
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-  error "Views: one corner per session, not '$corner'"
+set view_corner $::env(CORNERS)
+if {[llength $view_corner] != 1} {
+  error "Views: one corner per session, not '$view_corner'"
 }
 set database $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 if {![file readable $database]} {
   error "Views: cannot read $database"
 }
 
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $database
 
@@ -29,9 +30,9 @@ if {![file readable $parasitics]} {
 }
 read_spef $parasitics
 
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-puts "Views: $::env(DESIGN_NAME)_$corner.lib"
-if {$corner eq "slow"} {
+write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+puts "Views: $::env(DESIGN_NAME)_$view_corner.lib"
+if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
   puts "Views: $::env(DESIGN_NAME).lef"
 }

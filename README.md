@@ -73,9 +73,10 @@ Open, with the run records and the review table:
   all 512 bits of which cross the middle of their 12 um channel
   (`runs/top_route.rst`). A channel would need about 14 um; the ways out are in
   the review table and need an architecture review.
-- Not run: the top's route, GDS and sign-off, views from the routed partitions,
-  flat timing and the clock report on routed parasitics. The scan shift run
-  passes on the lane's routed netlist (32 chains).
+- Not run: the top's placement on the routed partitions' views (written, one
+  corner a session), its route, GDS and sign-off, and flat timing and the
+  clock report on routed parasitics. The scan shift run passes on both routed
+  partition netlists.
 
 The project's own checks are in `checks/` (`doc/checks.rst`): the four-state
 reset run, the scan shift run of every chain, the clock report, flat timing
