@@ -57,5 +57,13 @@ foreach name $::sram_gates {
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Branches balanced to the latest one
+#
+# The gated branch of the E4 registers came 40 to 50 ps after the free branch of the
+# band. Hold repair then padded the request inputs of the E4 registers with delay cells
+# worth about 500 ps at SS, since their input delays count from the mean arrival.
+set_propagated_clock [all_clocks]
+source $::env(PROJECT_DIR)/flow/common/clock_balance.tcl
+
 # Timing repair, shared with the lane partition
 source $::env(PROJECT_DIR)/flow/common/cts_repair.tcl

@@ -1,7 +1,14 @@
 # Partitions, south to north: port band, groups 2 and 3 (mirrored north to south so that
 # their interface band faces north), a channel, the lane strip, a channel, groups 0 and
 # 1 (band facing south). Even-numbered groups take the west column. The stack hangs from
-# the core's top edge (272.97 um, the last whole row), which leaves the port band 9.97 um.
+# the core's top edge (272.97 um, the last whole row), which leaves the port band 3.97 um.
+#
+# The two channels beside the strip hold the top's request and return pipelines and the
+# root gates, and every return bit of a side crosses the middle of its channel (512 bits
+# and about 56 request bits at x = 105 um). At 12 um the channel gave the global router
+# about 500 horizontal tracks there, so they are 15 um, taken from the port band, and the
+# outline stays 210 x 273 um. The plain channel between the columns stays under 12 um.
+#
 # Groups 1 and 3 start at a multiple of 0.144 um, the common pitch of the M3 and M5
 # tracks, so that their pins stay on the top's tracks, which leaves 11.88 um between the
 # columns.
@@ -12,7 +19,7 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
-set channel 12.0
+set channel 15.0
 set track_common 0.144
 
 proc partition {name} {

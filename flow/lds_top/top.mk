@@ -69,8 +69,9 @@ cts-top: views-top
 grt-top: views-top
 	$(top_orfs) grt
 
+# Detailed routing takes 6 threads.
 route-top: views-top
-	$(top_orfs) route
+	$(top_orfs) NUM_CORES=6 route
 
 final-top: views-top
 	$(top_orfs) finish
