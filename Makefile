@@ -82,3 +82,11 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory checks clock-report flat-timing || status=1; \
 	exit $$status
+
+# The top's floorplan check must fail on a placed database held to a 10 um plain channel.
+.PHONY: check-top-bad
+check-top-bad:
+	if $(MAKE) --no-print-directory -f flow/flow.mk check-top TARGET_PLAIN_CHANNEL=10 \
+	  > build/check_top_bad.log 2>&1; then \
+	  echo "the top's floorplan check passed a plain channel held to 10 um"; exit 1; fi
+	grep -m 2 "plain channel between .* over 10 um" build/check_top_bad.log

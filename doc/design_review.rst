@@ -108,7 +108,7 @@ Findings on the plan
 Later architecture changes
 ==========================
 
-The micro-architecture refines the plan in four places. We worked each change
+The micro-architecture and the floorplan refine the plan in five places. We worked each change
 through with concrete cases, and the table gives the case, what it showed and
 what covers it.
 
@@ -136,6 +136,11 @@ what covers it.
      - Correct. The data field carries the value, and no later node can perform the packet again. A read of an unused address returns zero.
      - ``+test=ring``
      - Bench passes
+   * - Channels beside the strip 15 um, port band 2.7 um
+     - The return bit 0 of lane 15 from group 0. It leaves group 0's band at lane 15's column of the group (x below 99 um), reaches E7 in the north channel and runs east to lane 15's pin near x = 200 um, so it crosses x = 105 um in the channel. Every bit of both groups does the same in one direction or the other, 512 bits and about 56 request bits in all. At 12 um the channel gave the global router about 500 horizontal tracks of M2, M4 and M6 there.
+     - The requirements bound plain channels at 12 um. These two hold the top's E3 and E7 registers and root gates, so they are not plain, and 15 um gives about 625 tracks at the crossing. The 6 um come from the port band, which keeps 1,372 cells, nearly all of them port buffers, at 18% of its area at placement, and the outline stays 210 x 273 um, 1.3 : 1. The gaps between the columns, which are plain channels, stay at 11.88 um. The pins of the top keep their x, since each port sits under its lane pin.
+     - Global route of ``lds_top``, first pass to GDS
+     - Global route 1,068 over
    * - Counters read through shadows
      - A read of BEATS while it increments every cycle, and a core reset alone while a snapshot is outstanding.
      - A live 32-bit counter is never sampled across the crossing, so a read is never torn. It lags by at most ten ``ring_clk`` cycles (Interface, section Register ring). If a core reset cleared the holding registers while the ring captured them, one read could return a mix of old bits and zeros, so the holding registers carry no reset. A core reset shorter than a capture could also let the core update them while the ring still captures, so ``rst_n`` is held low for at least four ``ring_clk`` cycles.
@@ -186,8 +191,13 @@ Findings from the runs
      - fixed for M7; channels open
    * - The top's channels at their middles. Each side's 512 return bits run from the two groups' bands, which lie on either side of x = 105 um, to the E7 OR in the channel and on to the lanes' pins, so every bit crosses the channel's middle once whatever the order of the lanes' pins: 512 between x = 95 and 112 um and at least 448 between 85 and 125 um, with about 56 request bits besides. The global router gives a channel about 500 horizontal tracks after the rails, the straps and the reserves. With M7 counted in full, the top's route still overflows by about 24,000 after 10 extra iterations, all of it round the channels' middles, and a trial that kept every cell out of the middle 40 um of both channels did no better (24,737).
      - serious
-     - Open. The channel needs about 14 um against the 12 um limit. Moving the OR into the strip moves the same 512 crossings into the strip's horizontal layers, which are already full (lane partition row). Ways to be worked by the review: half of each side's return crossing below the south groups and above the north ones (bands outside the groups, which change the outline), a strip that carries both the request copies and the return crossings with the outline grown at its ends to keep 1.3 : 1, or another split of the banks among the groups (against the requirements' split).
-     - Global route of ``lds_top``, trial with the channels' middles clear
+     - The two channels beside the strip are 15 um, taken from the port band, and the outline stays 210 x 273 um (Later architecture changes, channels beside the strip). Moving the OR into the strip was not taken, since it moves the same 512 crossings into the strip's horizontal layers, which are already full (lane partition row). With 15 um channels the top's global route ended 1,068 over capacity after 10 extra iterations, 423 of it in the south channel and 491 over the south groups next to it, against about 24,000 at 12 um.
+     - Global route of ``lds_top``, first pass to GDS
+     - open (1,068 at global route)
+   * - The ring test on the routed lane partition returns tag 64 where 63 is due, at 3,090 ns. The case raises ``test_mode`` for a block of stores, loads and permutes. The flow connects the test enable of the ten register-level gates that synthesis infers to ``test_mode``, and for those registers the gate is the load enable, so they load every cycle while it is high. The permute's saved beat 0 is overwritten by beat 1. The synthesized netlist, whose gates have the test enable tied low, passes, and so does the routed netlist with the test enables tied low.
+     - moderate
+     - Function is defined with ``test_mode`` low (Interface, Operations), so the routed netlist does what the plan says. We will move the inferred gates' test enable to ``scan_en`` at the partitions' next rebuild, as is usual for register-level gates. Shift still opens them, a capture cycle keeps the registers' own enables, and ``test_mode`` then opens only the root gates, which changes no data. The ring case stays as it is and fails until then.
+     - Gate-level ring test on ``lds_lane``, first pass to GDS
      - open
 
 Second review of the plan

@@ -387,17 +387,17 @@ has *L* / 0.072 slots on M3 and *L* / 0.096 on M5. A 99 um edge thus has 1,375 +
      - 41%
      - 2,080 pins, each within 1.0 um of its wanted place (floorplan)
    * - Top, south edge (210 um)
-     - ``req_*`` and ``ret_*`` 1,351, ``clk``, ``rst_n``, scan 176, ``scan_en``, ``test_mode``
-     - 1,531
+     - ``req_*`` and ``ret_*`` 1,351, ``clk``, ``rst_n``
+     - 1,353
      - 5,103
-     - 30%
-     - 36% of M5, 34% of M7 (placement)
+     - 27%
+     - 1,009 on M5, 344 on M7 (placement)
    * - Top, west and east edges
-     - ``ring_in_*``, ``ring_clk``, ``ring_rst_n`` on the west, ``ring_out_*`` on the east
-     - 51, 49
+     - ``ring_in_*``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` 88 on the west, ``ring_out_*`` and ``scan_out`` 88 on the east, on M4 where no partition covers the edge
+     - 141, 137
      -
      -
-     -
+     - 141 and 137 on M4 (placement)
 
 A column copy carries 852 request pins: 706 that both of its groups take (row,
 data, return bank, ``first`` and ``ret_stage``) and 73 of each group's own
@@ -441,32 +441,45 @@ the lower groups on M7.
      - Size, um
      - Content
    * - Port band
-     - 210 x 8.7
-     - Port buffers, clock and reset entry, ring node
+     - 210 x 2.7
+     - Port buffers, clock and reset entry
    * - ``u_bank_group2``, ``u_bank_group3``, flipped north to south
-     - 99 x 102.5 each, 12 apart
+     - 99 x 102.5 each, 11.88 apart
      - Interface band facing north
    * - Channel
-     - 210 x 12
+     - 210 x 15
      - E3 and E7 for groups 2 and 3, the five root gates at the centre
    * - ``u_lane``
      - 210 x 35
      - Lane partition
    * - Channel
-     - 210 x 12
+     - 210 x 15
      - E3 and E7 for groups 0 and 1
    * - ``u_bank_group0``, ``u_bank_group1``
-     - 99 x 102.5 each, 12 apart
+     - 99 x 102.5 each, 11.88 apart
      - Interface band facing south
 
-The height is 8.7 + 102.5 + 12 + 35 + 12 + 102.5 = 272.7 um within the core's
-272.97 um, and the width 99 + 12 + 99 = 210 um. The outline is 210 x 273 um
-(0.0573 mm2), exactly 1.3 : 1. The channels are 12 um, the most that the
-requirements allow. The top's own free area is the port band (1,827 um2), the
-two channels (5,040 um2) and the two 12 x 102.5 um gaps between the groups of a
-row (2,460 um2), 9,327 um2 in all. The first floorplan had a 31 um strip, 104 um
-groups and a 10 um port band; the strip grew for its utilization (Lane
-partition).
+The height is 2.7 + 102.5 + 15 + 35 + 15 + 102.5 = 272.7 um within the core's
+272.97 um, and the width 99 + 11.88 + 99 = 209.88 um within the die's 210 um. The outline is 210 x 273 um
+(0.0573 mm2), exactly 1.3 : 1. The top's own free area is the port band
+(567 um2), the two channels (6,300 um2) and the two 11.88 x 102.5 um gaps between
+the groups of a row (2,435 um2), 9,302 um2 in all. The first floorplan had a
+31 um strip, 104 um groups, 12 um channels and a 10 um port band. The strip grew
+for its utilization (Lane partition), and the channels grew for the returns
+that cross them (below).
+
+The gap between the groups of a row is a plain channel, and it stays under the
+requirements' 12 um. The two channels beside the strip are not plain. They
+hold the top's E3 and E7 registers and the root gates, and each carries its
+side's whole return across its middle. The return bits of group 0 run from the
+west half to every lane's pin, and those of group 1 from the east half, so all
+512 bits of a side and about 56 request bits cross x = 105 um whatever the
+lanes' order. At 12 um the global router found about 500 horizontal tracks
+there, and the top's route overflowed by about 24,000 after ten extra
+iterations. At 15 um, with the 6 um taken from the port band, it ended 1,068
+over after ten (runs, Top, first pass). The port band then keeps only the
+port buffers and the clock and reset entry (18% of its area at placement), and
+the ring node sits in the gap between groups 2 and 3.
 
 Bank group
 ----------

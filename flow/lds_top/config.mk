@@ -75,3 +75,12 @@ export SCAN_DOMAINS = clk 64 85 ring_clk 86 87
 # The platform gives M8 and M9 no resistance, which stops the final report's drop
 # analysis.
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
+
+# Targets for the floorplan check
+export TARGET_ASPECT = 1.3
+export TARGET_DIE = 210 273
+export TARGET_PLAIN_CHANNEL = 12
+export TARGET_REGISTER_CHANNEL = 15
+export TARGET_PIN_LAYERS = S {M5 M7} W M4 E M4
+export TARGET_SUPPLY_LAYERS = M1 M2 M6 M8
+export TARGET_TOP_LAYER = M7

@@ -1,7 +1,7 @@
 # Partitions, south to north: port band, groups 2 and 3 (mirrored north to south so that
 # their interface band faces north), a channel, the lane strip, a channel, groups 0 and
 # 1 (band facing south). Even-numbered groups take the west column. The stack hangs from
-# the core's top edge (272.97 um, the last whole row), which leaves the port band 3.97 um.
+# the core's top edge (272.97 um, the last whole row), which leaves the port band 2.97 um above the die edge.
 #
 # The two channels beside the strip hold the top's request and return pipelines and the
 # root gates, and every return bit of a side crosses the middle of its channel (512 bits

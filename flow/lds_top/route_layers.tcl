@@ -1,3 +1,19 @@
 # Global routing of the top: layers and reserves, then overflow let through
 source $::env(PROJECT_DIR)/flow/lds_top/fastroute.tcl
 source $::env(PROJECT_DIR)/flow/common/grt_allow_overflow.tcl
+
+# Clock nets on the default rule
+#
+# The tree builder gives its nets double spacing. Where they cross a full channel the
+# router drops that rule from one net at a time and starts its extra iterations again
+# after each (GRT-0273). The first pass spent five such rounds in 40 minutes with the
+# overflow flat at about 750, so the top's clock nets take the default rule from the
+# start.
+set demoted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr demoted
+  }
+}
+puts "Global routing: $demoted nets on the default rule"

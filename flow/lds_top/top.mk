@@ -8,7 +8,7 @@ LANE_VIEWS ?= $(PROJECT_DIR)/build/lds_lane/results/asap7/lds_lane/base
 BANK_GROUP_VIEWS ?= $(PROJECT_DIR)/build/lds_bank_group/results/asap7/lds_bank_group/base
 
 .PHONY: views-top synth-top floorplan-top place-top repair-top cts-top grt-top route-top final-top
-.PHONY: pins-top image-top
+.PHONY: pins-top image-top check-top
 .PHONY: clean-top
 
 # The flow looks for a block's views under the top's own results, as if it had built the
@@ -92,3 +92,9 @@ image-top:
 
 clean-top:
 	rm -rf $(PROJECT_DIR)/build/lds_top
+
+# Floorplan check of the placed top, in one thread
+check-top:
+	$(top_orfs) NUM_CORES=1 run RUN_LOG_NAME_STEM=check_floorplan \
+	  RUN_SCRIPT=$(PROJECT_DIR)/flow/lds_top/check_floorplan.tcl \
+	  PLACED_ODB=$(or $(PLACED_ODB),$(call results,lds_top)/3_place.odb)
