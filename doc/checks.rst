@@ -279,7 +279,7 @@ on the south edge (M5 or M7), the ring's inputs, clock and reset, ``scan_in``,
 ``scan_en`` and ``test_mode`` on the west edge (M4), and the ring's outputs and
 ``scan_out`` on the east edge (M4). The supply pins that the grid generator
 leaves where rails and straps meet the die's edge are held to M1, M2, M6 and
-M8. ``MAX_ROUTING_LAYER`` and the detailed router's top layer must be M7, and
+M8. ``MAX_ROUTING_LAYER`` and the detailed router's top layer (``DETAILED_ROUTE_TOP_LAYER``, which the hook before detailed routing applies) must be M7, and
 on a routed database no signal wire may run above it. The targets are the
 ``TARGET_*`` settings in the top's ``config.mk``. A missing setting, database
 or partition fails the check, which lists every failure.

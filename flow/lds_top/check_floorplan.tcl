@@ -36,7 +36,7 @@ set failures {}
 # Inputs
 foreach name {PLACED_ODB TARGET_ASPECT TARGET_DIE TARGET_PLAIN_CHANNEL TARGET_REGISTER_CHANNEL
     TARGET_PIN_LAYERS TARGET_SUPPLY_LAYERS TARGET_TOP_LAYER MAX_ROUTING_LAYER
-    DETAILED_ROUTE_ARGS} {
+    DETAILED_ROUTE_TOP_LAYER PRE_DETAIL_ROUTE_TCL} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     lappend failures "$name is not set"
   }
@@ -313,12 +313,16 @@ foreach bterm [$block getBTerms] {
 if {$::env(MAX_ROUTING_LAYER) ne $::env(TARGET_TOP_LAYER)} {
   lappend failures "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), not $::env(TARGET_TOP_LAYER)"
 }
-# Detailed routing takes its layers from DETAILED_ROUTE_ARGS when that is set, and
-# otherwise from the global router's range, which reaches M8.
-set position [lsearch -exact $::env(DETAILED_ROUTE_ARGS) -top_routing_layer]
-set droute_top [expr {$position < 0 ? "" : [lindex $::env(DETAILED_ROUTE_ARGS) $position+1]}]
+# Detailed routing takes its layers from the hook before it, since the global router's
+# range reaches M8.
+set droute_top $::env(DETAILED_ROUTE_TOP_LAYER)
 if {$droute_top ne $::env(TARGET_TOP_LAYER)} {
-  lappend failures "DETAILED_ROUTE_ARGS sets -top_routing_layer to '$droute_top', not $::env(TARGET_TOP_LAYER)"
+  lappend failures "DETAILED_ROUTE_TOP_LAYER is $droute_top, not $::env(TARGET_TOP_LAYER)"
+}
+if {![file readable $::env(PRE_DETAIL_ROUTE_TCL)]
+    || ![regexp {set_routing_layers -signal \S+-\$::env\(DETAILED_ROUTE_TOP_LAYER\)} \
+      [read [open $::env(PRE_DETAIL_ROUTE_TCL)]]]} {
+  lappend failures "PRE_DETAIL_ROUTE_TCL does not set the signal layers up to DETAILED_ROUTE_TOP_LAYER"
 }
 lappend figures "top routing layer $::env(MAX_ROUTING_LAYER), detailed routing to $droute_top (target $::env(TARGET_TOP_LAYER))"
 
