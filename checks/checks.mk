@@ -156,7 +156,7 @@ FLAT_OUT = $(CHECKS_OUT)/flat_timing
 flat-timing:
 	$(CHECKS_PYTHON) checks/flat_timing.py --out $(FLAT_OUT) \
 	  $(foreach level,$(FLAT_LEVELS),--netlist $(level)=$(FLAT_SIGNOFF)/$(level)/layout/final.v \
-	    --spef $(level)=$(FLAT_SIGNOFF)/$(level)/parasitics/{corner}.spef \
+	    --spef $(level)=$(FLAT_SIGNOFF)/$(level)/parasitics/{signoff_corner}.spef \
 	    --level-report $(level)=$(FLAT_SIGNOFF)/$(level)/report.json) $(FLAT_ARGS)
 
 # Before routing: netlists and SPEF written from each level's FLAT_STAGE database, with

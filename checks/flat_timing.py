@@ -15,6 +15,9 @@ TOP = "lds_top"
 # Setup at the slow corner and hold at the fast one. The bank group's Liberty lists are
 # read, since that level uses every library of the block (cells of each Vt and the SRAM).
 SESSIONS = [("slow", "max", "setup"), ("fast", "min", "hold")]
+
+# Sign-off names its corners SS and FF, in its SPEF files and in its figures.
+SIGNOFF_CORNERS = {"slow": "SS", "fast": "FF"}
 LIBRARY_LEVEL = "lds_bank_group"
 
 
@@ -126,7 +129,7 @@ def level_figure(report, check, mode, corner):
         return None
     with open(report) as stream:
         figures = json.load(stream).get("figures", {})
-    value = figures.get(f"{check}_slack_{mode}_{corner}_ns")
+    value = figures.get(f"{check}_slack_{mode}_{SIGNOFF_CORNERS[corner]}_ns")
     return None if value is None else 1000.0 * float(value)
 
 
@@ -242,7 +245,9 @@ def main(arguments):
     failures = []
     for mode in arguments.modes:
         for corner, delay, check in [session for session in SESSIONS if session[2] in arguments.checks]:
-            spef = {level: existing(path.replace("{corner}", corner)) for level, path in spefs.items()}
+            spef = {level: existing(path.replace("{corner}", corner)
+                                    .replace("{signoff_corner}", SIGNOFF_CORNERS[corner]))
+                    for level, path in spefs.items()}
             instance_spef = " ".join(f"{name} {spef[module]}" for name, module in sorted(instances.items()))
             stem = os.path.join(out, f"{mode}_{corner}")
             for suffix in (".tsv", ".rpt"):
@@ -280,7 +285,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", action="append", default=[],
                     help="LEVEL=NETLIST for the top and each partition")
 parser.add_argument("--spef", action="append", default=[],
-                    help="LEVEL=SPEF; {corner} in the path stands for slow or fast")
+                    help="LEVEL=SPEF; {corner} in the path stands for slow or fast, "
+                    "{signoff_corner} for SS or FF")
 parser.add_argument("--database", action="append", default=[],
                     help="LEVEL=ODB, in place of netlist and SPEF before routing: both are then "
                          "written from a copy of the database, with parasitics estimated from placement")

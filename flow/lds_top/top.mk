@@ -8,7 +8,7 @@ LANE_VIEWS ?= $(PROJECT_DIR)/build/lds_lane/results/asap7/lds_lane/base
 BANK_GROUP_VIEWS ?= $(PROJECT_DIR)/build/lds_bank_group/results/asap7/lds_bank_group/base
 
 .PHONY: views-top synth-top floorplan-top place-top repair-top cts-top grt-top route-top final-top
-.PHONY: pins-top image-top check-top
+.PHONY: pins-top image-top check-top bump-sources-top
 .PHONY: clean-top
 
 # The flow looks for a block's views under the top's own results, as if it had built the
@@ -98,3 +98,9 @@ check-top:
 	$(top_orfs) NUM_CORES=1 run RUN_LOG_NAME_STEM=check_floorplan \
 	  RUN_SCRIPT=$(PROJECT_DIR)/flow/lds_top/check_floorplan.tcl \
 	  PLACED_ODB=$(or $(PLACED_ODB),$(call results,lds_top)/3_place.odb)
+
+# Power bumps as sign-off's IR sources, printed for the [power] table of
+# signoff/lds_top.toml
+bump-sources-top:
+	SOURCE_ODB=$(or $(SOURCE_ODB),$(call results,lds_top)/2_floorplan.odb) \
+	  openroad -no_init -exit $(PROJECT_DIR)/flow/lds_top/bump_sources.tcl
