@@ -171,9 +171,9 @@ Findings from the runs
      - open
    * - The bank group's detailed route. After two passes 8,200 violations remain, nine in ten of them end-of-line, short and spacing markers on M2 to M4 in the band between 6 and 16 um, where the return select's AND-OR cells reach 24 pins per um2 (31 at most) and M3 runs at 77 to 81% of its derated capacity. A screen that moved a third of the band's sites out left the band's count unchanged and raised the pockets'.
      - serious
-     - Open. The markers follow the wiring through the band rather than its cells. The first pass to GDS routed on through eleven passes and fell steadily to 935 markers, 921 of those that sign-off counts in the band, so the band routes slowly rather than not at all. To be tried: more reserve on M2 and M3 over the band alone, fewer hold cells on the request inputs and SRAM inputs, and a return select mapped into fewer, larger cells.
-     - Detailed route of ``lds_bank_group``, first pass to GDS
-     - open (929 markers)
+     - Open. The markers follow the wiring through the band rather than its cells. The first pass to GDS routed on through eleven passes and fell steadily to 935 markers, 921 of those that sign-off counts in the band, so the band routes slowly rather than not at all. In the second pass the gated and free clock branches were balanced, which took the delay cells off the request inputs, and the route fell to 434 markers after pass 10 (426 in the band). To be tried: more reserve on M2 and M3 over the band alone, fewer hold cells on the SRAM inputs, and a return select mapped into fewer, larger cells.
+     - Detailed route of ``lds_bank_group``, second pass to GDS
+     - open (434 markers)
    * - The top's clock tree put the partitions' registers 30 to 80 ps before its own, counted with their views' insertion delay, and the lane's request pins missed by 86.8 ps.
      - serious
      - A script after the tree delays each early branch at its root, counting a partition's clock pin with its view's insertion delay, per clock. On the trial top the worst slack went to -30.1 ps.
@@ -194,6 +194,16 @@ Findings from the runs
      - The two channels beside the strip are 15 um, taken from the port band, and the outline stays 210 x 273 um (Later architecture changes, channels beside the strip). Moving the OR into the strip was not taken, since it moves the same 512 crossings into the strip's horizontal layers, which are already full (lane partition row). With 15 um channels the top's global route ended 1,068 over capacity after 10 extra iterations, 423 of it in the south channel and 491 over the south groups next to it, against about 24,000 at 12 um.
      - Global route of ``lds_top``, first pass to GDS
      - open (1,068 at global route)
+   * - The bank group's first pass missed setup by 186.6 ps on the request inputs of the E4 registers. Their gated branch came 40 to 50 ps after the free branch of the band, the inputs' delays count from the mean arrival, and the hold repair after global routing put up to three delay cells (about 520 ps at SS) on each input. The same branch missed the port skew limit by 3.3 ps.
+     - serious
+     - The bank group's post-tree hook runs the same branch balance as the lane partition (branch means 349.9 and 348.4 ps). The second pass meets the port skew limit (48.0 ps) and misses setup by 44.1 ps on SRAM write-data paths instead.
+     - Sign-off of ``lds_bank_group``, second pass
+     - fixed (port skew); setup open
+   * - The top's static drop with the bump array (each rail every 50 um, points on the M9 straps under 16 um pads) is 4.56% on VDD, worst in the middle of the lane strip, against the top's 2.2%.
+     - serious
+     - Open. Not yet analysed: the current path from the bumps through the top's M7 straps into the strip's M6 straps, and whether the top's share needs denser M7 straps over the strip.
+     - ``signoff run --only ir`` on ``lds_top``, first pass
+     - open
    * - The ring test on the routed lane partition returns tag 64 where 63 is due, at 3,090 ns. The case raises ``test_mode`` for a block of stores, loads and permutes. The flow connects the test enable of the ten register-level gates that synthesis infers to ``test_mode``, and for those registers the gate is the load enable, so they load every cycle while it is high. The permute's saved beat 0 is overwritten by beat 1. The synthesized netlist, whose gates have the test enable tied low, passes, and so does the routed netlist with the test enables tied low.
      - moderate
      - Function is defined with ``test_mode`` low (Interface, Operations), so the routed netlist does what the plan says. We will move the inferred gates' test enable to ``scan_en`` at the partitions' next rebuild, as is usual for register-level gates. Shift still opens them, a capture cycle keeps the registers' own enables, and ``test_mode`` then opens only the root gates, which changes no data. The ring case stays as it is and fails until then.

@@ -236,6 +236,28 @@ estimates.
      - 2,330.0
      - 02a39be
      - First pass to GDS: lane partition and bank group
+   * - bank-group-second-pass
+     - lds_bank_group
+     - clock tree with balanced branches, global route, detailed route to pass 10, fill, GDS, sign-off
+     - -44.1
+     - -479.5
+     - +2.9
+     - 2
+     - 434
+     - 2,342.3
+     - 0e6fdc5
+     - Second pass: bank group with balanced branches, and the top to GDS
+   * - top-first-pass
+     - lds_top
+     - placement on the routed views with 15 um channels, clock tree, global route, detailed route to pass 2, fill, GDS, sign-off
+     - -124.6
+     - -4,765
+     - -38.9 (SS), -14.0 (FF)
+     - 817
+     - 3,744
+     - 2,821.4
+     - 78f1c1f
+     - Second pass: bank group with balanced branches, and the top to GDS
 
 Records
 =======
@@ -253,5 +275,6 @@ Records
 - Bank group through routing
 - Lane partition through routing
 - First pass to GDS: lane partition and bank group
+- Second pass: bank group with balanced branches, and the top to GDS
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

@@ -110,8 +110,11 @@ ignores (Interface, section Addresses). They are now listed under
 ``[[allow]]`` in ``signoff/lds_lane.toml`` with that reason. The gate-level
 run of the ring test on the routed netlist returns one beat late from 3,090 ns
 on (tag 64 where 63 is due), from every start, while the synthesized netlist
-passes the same run and the equivalence and RTL checks pass. The cause has not
-been found; it is listed in ``signoff/pending``.
+passes the same run and the equivalence and RTL checks pass. The cause was found
+after this run: the ring case raises ``test_mode`` during traffic, and the flow
+puts the test enable of the inferred register-level gates on ``test_mode``, so
+their registers load every cycle while it is high (review table, and
+``signoff/pending``).
 
 The lane-level mutant run (the strip tested through the top's bench) caught
 27 of 30 mutants and 16 of 20 in control logic, which passes the bar, but
