@@ -140,7 +140,7 @@ what covers it.
      - The return bit 0 of lane 15 from group 0. It leaves group 0's band at lane 15's column of the group (x below 99 um), reaches E7 in the north channel and runs east to lane 15's pin near x = 200 um, so it crosses x = 105 um in the channel. Every bit of both groups does the same in one direction or the other, 512 bits and about 56 request bits in all. At 12 um the channel gave the global router about 500 horizontal tracks of M2, M4 and M6 there.
      - The requirements bound plain channels at 12 um. These two hold the top's E3 and E7 registers and root gates, so they are not plain, and 15 um gives about 625 tracks at the crossing. The 6 um come from the port band, which keeps 1,372 cells, nearly all of them port buffers, at 18% of its area at placement, and the outline stays 210 x 273 um, 1.3 : 1. The gaps between the columns, which are plain channels, stay at 11.88 um. The pins of the top keep their x, since each port sits under its lane pin.
      - Global route of ``lds_top``, first pass to GDS
-     - Global route 1,068 over
+     - Global route 817 over, detailed route 3,744 markers after pass 2
    * - Counters read through shadows
      - A read of BEATS while it increments every cycle, and a core reset alone while a snapshot is outstanding.
      - A live 32-bit counter is never sampled across the crossing, so a read is never torn. It lags by at most ten ``ring_clk`` cycles (Interface, section Register ring). If a core reset cleared the holding registers while the ring captured them, one read could return a mix of old bits and zeros, so the holding registers carry no reset. A core reset shorter than a capture could also let the core update them while the ring still captures, so ``rst_n`` is held low for at least four ``ring_clk`` cycles.
@@ -191,9 +191,9 @@ Findings from the runs
      - fixed for M7; channels open
    * - The top's channels at their middles. Each side's 512 return bits run from the two groups' bands, which lie on either side of x = 105 um, to the E7 OR in the channel and on to the lanes' pins, so every bit crosses the channel's middle once whatever the order of the lanes' pins: 512 between x = 95 and 112 um and at least 448 between 85 and 125 um, with about 56 request bits besides. The global router gives a channel about 500 horizontal tracks after the rails, the straps and the reserves. With M7 counted in full, the top's route still overflows by about 24,000 after 10 extra iterations, all of it round the channels' middles, and a trial that kept every cell out of the middle 40 um of both channels did no better (24,737).
      - serious
-     - The two channels beside the strip are 15 um, taken from the port band, and the outline stays 210 x 273 um (Later architecture changes, channels beside the strip). Moving the OR into the strip was not taken, since it moves the same 512 crossings into the strip's horizontal layers, which are already full (lane partition row). With 15 um channels the top's global route ended 1,068 over capacity after 10 extra iterations, 423 of it in the south channel and 491 over the south groups next to it, against about 24,000 at 12 um.
+     - The two channels beside the strip are 15 um, taken from the port band, and the outline stays 210 x 273 um (Later architecture changes, channels beside the strip). Moving the OR into the strip was not taken, since it moves the same 512 crossings into the strip's horizontal layers, which are already full (lane partition row). With 15 um channels, and the clock nets on the default rule, the top's global route was 859 over capacity after 10 extra iterations (337 in the south channel and 423 over the south groups next to it) and ended 817 over after 15, against about 24,000 at 12 um. Detailed routing to pass 2 left 3,744 markers, 3,261 of them in the two channels.
      - Global route of ``lds_top``, first pass to GDS
-     - open (1,068 at global route)
+     - open (817 at global route, 3,744 markers)
    * - The bank group's first pass missed setup by 186.6 ps on the request inputs of the E4 registers. Their gated branch came 40 to 50 ps after the free branch of the band, the inputs' delays count from the mean arrival, and the hold repair after global routing put up to three delay cells (about 520 ps at SS) on each input. The same branch missed the port skew limit by 3.3 ps.
      - serious
      - The bank group's post-tree hook runs the same branch balance as the lane partition (branch means 349.9 and 348.4 ps). The second pass meets the port skew limit (48.0 ps) and misses setup by 44.1 ps on SRAM write-data paths instead.

@@ -476,8 +476,8 @@ west half to every lane's pin, and those of group 1 from the east half, so all
 512 bits of a side and about 56 request bits cross x = 105 um whatever the
 lanes' order. At 12 um the global router found about 500 horizontal tracks
 there, and the top's route overflowed by about 24,000 after ten extra
-iterations. At 15 um, with the 6 um taken from the port band, it ended 1,068
-over after ten (runs, Top, first pass). The port band then keeps only the
+iterations. At 15 um, with the 6 um taken from the port band, it ended 817
+over after fifteen (runs, Second pass). The port band then keeps only the
 port buffers and the clock and reset entry (18% of its area at placement), and
 the ring node sits in the gap between groups 2 and 3.
 
