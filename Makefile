@@ -70,11 +70,18 @@ check-bank-group-bad:
 
 # Every level from the checkout to GDS, the partitions' views for the top, sign-off of
 # every level and the project's own checks. It takes hours and runs outside CI. Each
-# level's sign-off runs even when another fails, and the target fails if any did.
-signoff:
+# level's sign-off runs even when another fails, and the target fails if any did. With
+# make -j2 the two partitions are built side by side (8 and 6 threads at their detailed
+# routes); the top waits for both.
+.PHONY: signoff-bank-group signoff-lane
+signoff-bank-group:
 	$(MAKE) --no-print-directory -f flow/flow.mk views-bank-group
+
+signoff-lane:
 	$(MAKE) --no-print-directory -f flow/flow.mk final-lane
 	$(MAKE) --no-print-directory -f flow/flow.mk abstract-lane
+
+signoff: signoff-bank-group signoff-lane
 	$(MAKE) --no-print-directory -f flow/flow.mk final-top
 	status=0; \
 	for level in $(LEVELS); do \

@@ -206,9 +206,14 @@ Findings from the runs
      - open
    * - The ring test on the routed lane partition returns tag 64 where 63 is due, at 3,090 ns. The case raises ``test_mode`` for a block of stores, loads and permutes. The flow connects the test enable of the ten register-level gates that synthesis infers to ``test_mode``, and for those registers the gate is the load enable, so they load every cycle while it is high. The permute's saved beat 0 is overwritten by beat 1. The synthesized netlist, whose gates have the test enable tied low, passes, and so does the routed netlist with the test enables tied low.
      - moderate
-     - Function is defined with ``test_mode`` low (Interface, Operations), so the routed netlist does what the plan says. We will move the inferred gates' test enable to ``scan_en`` at the partitions' next rebuild, as is usual for register-level gates. Shift still opens them, a capture cycle keeps the registers' own enables, and ``test_mode`` then opens only the root gates, which changes no data. The ring case stays as it is and fails until then.
-     - Gate-level ring test on ``lds_lane``, first pass to GDS
-     - open
+     - Function is defined with ``test_mode`` low (Interface, Operations), so the routed netlist does what the plan says. The flow's scan swap now connects the inferred gates' test enable to ``scan_en`` at every level, as is usual for register-level gates. Shift still opens them, a capture cycle keeps the registers' own enables, and ``test_mode`` then opens only the root and SRAM gates, which changes no data. The ring case stays as it is and fails until the lane is rebuilt with the new flow.
+     - Gate-level ring test on ``lds_lane``, first pass to GDS; the lane's next pass
+     - fix in the flow, rebuild pending
+   * - The top's first sign-off run missed setup by 124.6 ps at SS on 80 endpoints, all from ``core_reset_q`` to the E7 return registers. The E7 registers reset to zero, so the reset reached 1,024 reset gates in both channels, through a chain of six buffers of up to 76 loads each (1.0 ns from the clock pin).
+     - serious
+     - RTL change after the freeze, for this report: E7 has no reset (Specification, Reset). It is on the ungated clock, which runs through reset, and it loads the OR of its side's two E6 registers, which reset to zero, so it holds zero from the second edge of the partitions' reset. The reset's fan-out at the top falls by 1,024, and each E7 bit loses its reset gate in the crowded channels.
+     - Top bench and four-state reset run on the new RTL; the top's next pass
+     - fixed in the RTL, top rebuild pending
 
 Second review of the plan
 =========================

@@ -585,8 +585,11 @@ the lane's E0 request registers (enabled on accept), the top's E3 data fields
 (on the group's enable), the group's E4 data registers (on
 ``xbar_req_valid``), the staging registers (on ``stage_we_q[b]``) and the
 counters. Control flops (valid bits, pending masks, enables) load every cycle
-without an enable, and share an ungated leaf. Each inferred gate also has its
-test enable on ``test_mode``.
+without an enable, and share an ungated leaf. Each inferred gate has its test
+enable on ``scan_en``, so that shift opens it and a capture cycle keeps the
+registers' own enables. ``test_mode`` opens only the root and SRAM gates,
+which changes no data. (The first pass to GDS put these test enables on
+``test_mode``; see the review table, Later architecture changes.)
 
 Reset force window
 ------------------
@@ -704,6 +707,15 @@ to the other domain is given in Interface, section Resets.
 The SRAMs have no reset. Their contents survive a core reset, and their
 enables come from control registers that reset to zero, which keeps them idle
 during reset. The staging registers reset to zero.
+
+The top's E7 return registers (``lds_return_pipe``, two sides of 512) have no
+reset. They are on the ungated clock, which runs through reset, and they load
+the OR of their side's two E6 registers at every edge. The groups' E6
+registers reset to zero from the partitions' first reset edge, so E7 holds
+zero from the edge after that, well inside the 40-cycle reset minimum, and the
+lane returns no data while its return tracking is clear in any case. A reset
+on E7 made ``core_reset_q`` drive 1,024 reset gates across both channels, and
+the top's first sign-off run failed setup by 124.6 ps on that fan-out.
 
 Test
 ====

@@ -432,7 +432,6 @@ module lds_top
   // E7 return pipeline, one per side
   lds_return_pipe u_return_pipe_g01 (
     .clk               (clk),
-    .rst_n             (core_reset_q),
     .first_group_data  (group_ret_data[0]),
     .second_group_data (group_ret_data[1]),
     .xbar_ret_data     (xbar_ret_g01_data)
@@ -440,7 +439,6 @@ module lds_top
 
   lds_return_pipe u_return_pipe_g23 (
     .clk               (clk),
-    .rst_n             (core_reset_q),
     .first_group_data  (group_ret_data[2]),
     .second_group_data (group_ret_data[3]),
     .xbar_ret_data     (xbar_ret_g23_data)

@@ -1,5 +1,7 @@
 # Scan chains by location, after global placement
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set ::scan_out_buffer_cell BUFx2_ASAP7_75t_R
 
 proc tied_low {net} {
   if {$net eq "NULL"} {
@@ -131,7 +133,26 @@ foreach {root first last} $domains {
         odb::dbNet_destroy $tied
       }
     }
-    $scan_out connect $net
+
+    # A buffer of its own at the pin, held against the resizer, so that the port meets
+    # no logic: the last QN may also feed the flop's own logic, and the resizer's unbuffer
+    # move took out the buffer that buffer_ports gave it.
+    set buffer [odb::dbInst_create $block \
+      [[ord::get_db] findMaster $::scan_out_buffer_cell] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    set box [lindex [[lindex [$scan_out getBPins] 0] getBoxes] 0]
+    set master [$buffer getMaster]
+    set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $port_net setDoNotTouch 1
     puts "Scan stitch: chain $chain on $root has [llength $order] flops"
   }
 }

@@ -33,22 +33,26 @@ puts "Scan swap: $swapped flops to SDFH"
 
 # Inferred clock gates
 #
-# Synthesis ties their test enable low. test_mode opens them for shift, as it opens the
-# wrappers' gates.
+# Synthesis ties their test enable low. For these register-level gates the gate is the
+# registers' load enable, so the test enable goes to scan_en: shift opens them, and a
+# capture cycle, or functional traffic while test_mode is high, keeps the registers' own
+# enables. test_mode opens only the wrappers' root and SRAM gates, which changes no data.
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match ICGx*_ASAP7_75t_* [[$inst getMaster] getName]]} {
     continue
   }
   set test_enable [$inst findITerm SE]
-  if {[$test_enable getNet] eq $test_mode} {
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable || $net eq $test_mode} {
+    # a wrapper's gate, whose test enable the RTL connects
     continue
   }
   $test_enable disconnect
-  $test_enable connect $test_mode
+  $test_enable connect $scan_enable
   incr gates
 }
-puts "Scan swap: $gates inferred clock gates on test_mode"
+puts "Scan swap: $gates inferred clock gates on scan_en"
 
 # Ties left without a load
 foreach inst [$block getInsts] {

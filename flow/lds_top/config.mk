@@ -39,14 +39,14 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/grt_repair.tcl
 # First full pass to GDS
 #
 # As in the partitions, the global route may end over capacity (route_layers.tcl), and
-# detailed routing stops after pass 2 so that the route, GDS and sign-off fit one
+# detailed routing stops after pass 4 so that the route, GDS and sign-off fit one
 # session. What it leaves stands in sign-off's routing and drc figures. Antenna repair
 # after detailed routing is left out of this pass.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 \
   -allow_congestion -verbose
 export DETAILED_ROUTE_TOP_LAYER = M7
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/detail_route.tcl
-export DETAILED_ROUTE_END_ITERATION = 2
+export DETAILED_ROUTE_END_ITERATION = 4
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Placement
