@@ -8,7 +8,9 @@ NUM_CORES ?= 4
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN for the swap to SDFH.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own makefile is serial: under make -j its side files (2_1_floorplan.sdc and
+# the like) have no rule of their own, so each call runs with -j1.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
   WORK_HOME=$(PROJECT_DIR)/build/$(1) \
   NUM_CORES=$(NUM_CORES) \
