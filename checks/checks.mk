@@ -4,6 +4,7 @@
 #   make idle-power [IDLE_POWER_TOP=on|off]
 #   make clock-report [CLOCK_STAGE=4_1_cts] [CLOCK_LEVELS="lds_bank_group lds_lane"]
 #   make flat-timing [FLAT_ARGS=--report-only], or make flat-timing-placed before routing
+#   make top-ir [TOP_IR_SIGNOFF=build/signoff/lds_top]
 
 CHECKS_MK := $(lastword $(MAKEFILE_LIST))
 CHECKS_OUT = build/checks
@@ -12,7 +13,7 @@ CHECKS_OPENROAD ?= openroad
 
 .PHONY: checks four-state four-state-bad scan-shift scan-shift-bad idle-power idle-power-bad
 
-checks: four-state four-state-bad scan-shift-bad idle-power idle-power-bad
+checks: four-state four-state-bad scan-shift-bad idle-power idle-power-bad top-ir top-ir-bad
 	for level in lds_bank_group lds_lane lds_top; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_MK) scan-shift LEVEL=$$level || exit 1; \
 	done
@@ -187,3 +188,22 @@ flat-timing-bad:
 	  echo "flat timing passed with the bank group's SPEF read for the lane"; exit 1; \
 	fi
 	grep -m 2 "FLAT-TIMING ERROR" $(FLAT_OUT)_bad/wrong.log
+
+# Static IR drop over the top's own cells, from the node voltages of the top's sign-off
+# run. The partitions' single nodes are listed, not judged.
+TOP_IR_SIGNOFF ?= build/signoff/lds_top
+
+.PHONY: top-ir top-ir-bad
+
+top-ir:
+	$(CHECKS_PYTHON) checks/top_ir.py --signoff $(TOP_IR_SIGNOFF)
+
+# Must fail on the same run with the limit at 1.0%. The grep takes only a failure on the
+# limit, so a missing or unreadable file cannot stand in for it.
+top-ir-bad:
+	mkdir -p $(CHECKS_OUT)
+	if $(CHECKS_PYTHON) checks/top_ir.py --signoff $(TOP_IR_SIGNOFF) --limit 1.0 \
+	    > $(CHECKS_OUT)/top_ir_bad.log 2>&1; then \
+	  echo "the top's IR check passed with the limit at 1.0%"; exit 1; \
+	fi
+	grep -m 1 -E "TOP-IR FAIL: .*drop .* against 1.0%" $(CHECKS_OUT)/top_ir_bad.log

@@ -262,6 +262,74 @@ testbench, a window whose clock or beats are wrong, fewer than 95% of nets
 annotated in either window, a busy window without power, and a block ratio over
 15%.
 
+Top IR drop
+===========
+
+The specification's static drop of 3% per rail is shared out between the
+levels: 0.8% inside a partition and 2.2% in the top's grid. Each partition's
+own sign-off run judges its 0.8%. The top's run loads each partition's
+instance with that partition's power from its own run, but the solver puts the
+whole current into one node of the instance's pin strap. For the lane partition
+(about 12 mW) that node lies at the lane's centre on an M6 pin strap 0.288 um
+wide, which the top's M7 straps cross every 10.8 um. The top's ``ir`` figure is
+the drop at that point, not the drop in the top's grid. In the real layout the
+current enters all along the lane's three M6 pin straps through its own grid.
+The top's ``ir`` row therefore stays open in ``signoff/pending`` as a fault of
+the command, and ``checks/top_ir.py`` stands in for it.
+
+The check reads ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` from the
+top's sign-off output, which the command writes for checks of one's own. Every
+row is one cell's supply pin with the solver's voltage there. The drop is the
+supply (0.7 V) minus the voltage on VDD, and the voltage itself on VSS. Rows
+whose instance name is exactly ``u_lane`` or ``u_bank_group`` with a number are
+the partitions, and all other rows are the top's own cells. For each rail the
+check takes the worst drop over the top's own cells and holds it to 2.2%. The
+partitions' single nodes are listed beside it, marked as the solver's point
+model, and are not judged. When ``report.json`` is in the same folder, the
+command's own ``ir`` figures are printed for reference, and when it is not
+there the report says so.
+
+The check fails on a missing or empty rail file, a header or line that it
+cannot read, a voltage outside 0 V to the supply (a wrong ``--volts`` or a
+file of the other rail), a rail without a partition's node (so not the top's
+run) and a rail without a node of the top's own cells.
+
+What it leaves out:
+
+- The partitions' pin straps under a distributed load are not judged. The
+  drop from where the top's M7 straps cross a pin strap to the partition's own
+  grid lies in neither level's figure.
+- The solver's node voltages are taken as they are. The top's cells next to
+  the lane's node carry part of that point's drop, so we expect their figure to
+  read high there, but no run with a distributed load has measured it.
+- Power is the sign-off run's, with each partition's power from its own run.
+
+The top's first pass, ``signoff run --only ir`` with the bump array, gave these
+figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Node
+     - VDD
+     - VSS
+   * - The command's worst, at ``u_lane``'s node (104.976, 137.594 and 137.210)
+     - 31.9 mV (4.56%)
+     - 30.0 mV (4.29%)
+   * - Worst of the top's own cells
+     - 11.6 mV (1.66%) at ``delaybuf_32_clk`` and a filler beside it (102.60, 119.88)
+     - 8.7 mV (1.25%) at ``delaybuf_33_clk`` (102.33, 119.61)
+   * - The bank groups' nodes
+     - 6.7 to 7.5 mV
+     - 6.2 to 7.5 mV
+
+The top's own cells therefore pass at 2.2% on both rails. Their worst nodes lie
+in the channel along the lane strip's south edge, just below the lane's node.
+``make top-ir`` runs the check on ``build/signoff/lds_top`` (``TOP_IR_SIGNOFF``
+names another folder), and ``make top-ir-bad`` must see it fail on the same run
+with the limit at 1.0%.
+
 Top floorplan check
 ===================
 
