@@ -134,9 +134,10 @@ foreach {root first last} $domains {
       }
     }
 
-    # A buffer of its own at the pin, held against the resizer, so that the port meets
-    # no logic: the last QN may also feed the flop's own logic, and the resizer's unbuffer
-    # move took out the buffer that buffer_ports gave it.
+    # A buffer of its own at the pin, so that the port meets no logic: the last QN may also
+    # feed the flop's own logic, and the resizer's unbuffer move took out the buffer that
+    # buffer_ports gave it. Only the port's net is held. Held, the buffer itself stops
+    # repair_design from buffering the QN net ahead of it (RSZ-3006).
     set buffer [odb::dbInst_create $block \
       [[ord::get_db] findMaster $::scan_out_buffer_cell] "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $net
@@ -151,7 +152,6 @@ foreach {root first last} $domains {
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     $port_net setDoNotTouch 1
     puts "Scan stitch: chain $chain on $root has [llength $order] flops"
   }
