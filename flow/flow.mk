@@ -19,7 +19,7 @@ results = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/base
 
 # Bank group
 .PHONY: synth-bank-group floorplan-bank-group place-bank-group cts-bank-group
-.PHONY: grt-bank-group route-bank-group final-bank-group views-bank-group
+.PHONY: grt-bank-group route-bank-group eco-bank-group final-bank-group views-bank-group
 .PHONY: utilization-bank-group check-bank-group image-bank-group image-routed-bank-group
 .PHONY: clean-bank-group
 
@@ -52,7 +52,14 @@ grt-bank-group: place-bank-group
 route-bank-group: grt-bank-group
 	$(bank_group_late) NUM_CORES=8 route
 
-final-bank-group: route-bank-group
+# Threshold-voltage swaps on failing setup paths of the routed database, which change no
+# wire; the database is written again only when a cell changed.
+route_eco = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+
+eco-bank-group: route-bank-group
+	$(bank_group_late) $(route_eco)
+
+final-bank-group: eco-bank-group
 	$(bank_group_late) finish
 
 # The top's views of the routed block: the abstract and a Liberty view of each corner, each

@@ -12,7 +12,11 @@ estimate_parasitics -placement
 #
 # Setup is repaired again once the hold buffers have places, because those that pad an
 # SRAM's inputs at the fast corner can take the last of a path's slack at the slow one.
-repair_timing_helper
+set buffer_limit {}
+if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
+  set buffer_limit [list -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)]
+}
+repair_timing_helper {*}$buffer_limit
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper -setup

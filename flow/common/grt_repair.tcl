@@ -12,7 +12,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper
+set buffer_limit {}
+if {[info exists ::env(HOLD_BUFFER_PERCENT)]} {
+  set buffer_limit [list -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)]
+}
+repair_timing_helper {*}$buffer_limit
 
 set locked {}
 set changed 0

@@ -3,7 +3,7 @@
 LANE_REPORTS = $(PROJECT_DIR)/build/lds_lane/reports/asap7/lds_lane/base
 lane_orfs = $(call orfs,lds_lane) NUM_CORES=4
 
-.PHONY: synth-lane floorplan-lane place-lane repair-lane cts-lane grt-lane route-lane final-lane
+.PHONY: synth-lane floorplan-lane place-lane repair-lane cts-lane grt-lane route-lane eco-lane final-lane
 .PHONY: pins-lane utilization-lane
 .PHONY: check-lane image-lane image-routed-lane
 .PHONY: abstract-lane clean-lane
@@ -33,7 +33,10 @@ grt-lane:
 route-lane:
 	$(lane_orfs) NUM_CORES=6 route
 
-final-lane: route-lane
+eco-lane: route-lane
+	$(lane_orfs) $(route_eco)
+
+final-lane: eco-lane
 	$(lane_orfs) finish
 
 pins-lane:

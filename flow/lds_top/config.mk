@@ -70,6 +70,12 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/clock_wire_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
+# Hold repair after the tree needs about 3,300 buffers on the second pass: 2,285
+# endpoints, most of them partition outputs into E3 and E7 and the scan ports, which the
+# partitions' views clock ahead of the top's registers. The resizer's default stops at 20%
+# of the instances (RSZ-0060).
+export HOLD_BUFFER_PERCENT = 30
+
 # Scan chains of the top's own flops: 64 to 85 on clk, 86 and 87 on ring_clk
 export SCAN_DOMAINS = clk 64 85 ring_clk 86 87
 

@@ -7,7 +7,7 @@ top_orfs = $(call orfs,lds_top) NUM_CORES=4
 LANE_VIEWS ?= $(PROJECT_DIR)/build/lds_lane/results/asap7/lds_lane/base
 BANK_GROUP_VIEWS ?= $(PROJECT_DIR)/build/lds_bank_group/results/asap7/lds_bank_group/base
 
-.PHONY: views-top synth-top floorplan-top place-top repair-top cts-top grt-top route-top final-top
+.PHONY: views-top synth-top floorplan-top place-top repair-top cts-top grt-top route-top eco-top final-top
 .PHONY: pins-top image-top check-top bump-sources-top
 .PHONY: clean-top
 
@@ -73,7 +73,10 @@ grt-top: views-top
 route-top: views-top
 	$(top_orfs) NUM_CORES=6 route
 
-final-top: views-top
+eco-top: route-top
+	$(top_orfs) $(route_eco)
+
+final-top: eco-top
 	$(top_orfs) finish
 
 pins-top:

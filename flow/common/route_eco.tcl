@@ -1,0 +1,129 @@
+# Timing ECO on the routed database
+#
+# Cells on failing setup paths move to a faster threshold voltage. The flavours share one
+# footprint and pin layout, so no cell moves and no wire changes. Hold repair padded these
+# paths on estimated wires, and the routed wires are longer, so a delay cell may also go
+# faster where the fast corner's hold slack still covers it. Each swap is kept only if the
+# cell's setup slack improves and its hold slack stays above the margin. The database is
+# written back only when something changed, so that a second run leaves the finish stage
+# as it is.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+
+proc eco_parasitics {} {
+  set spef $::env(RESULTS_DIR)/route_eco.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
+proc eco_figures {stage} {
+  puts "Route ECO, $stage:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+proc eco_slvt_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Cells whose outputs lie on setup paths under the target, worst path first
+proc eco_candidates {target} {
+  set names {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+eco_parasitics
+eco_figures "before"
+
+# SLVT stays below the specification's 28% of cells, with a margin for the other stages.
+set slvt_limit [expr {int(0.26 * [llength [$block getInsts]])}]
+set slvt [eco_slvt_count $block]
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# The flow's extraction read the bank group's worst setup within 0.1 ps of sign-off's, and
+# the target leaves room for sign-off's RC corners.
+set setup_target 10
+set faster {R L L SL}
+set swaps 0
+for {set round 0} {$round < 10} {incr round} {
+  set taken 0
+  foreach name [eco_candidates $setup_target] {
+    set cell [get_cells $name]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem vt]} {
+      continue
+    }
+    set new_vt [dict get $faster $vt]
+    if {$new_vt eq "SL" && $slvt >= $slvt_limit} {
+      continue
+    }
+    set new_master [$db findMaster $stem$new_vt]
+    if {$new_master eq "NULL"} {
+      continue
+    }
+    set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+    if {$output eq ""} {
+      continue
+    }
+    set setup_before [get_property $output slack_max]
+    set hold_before [get_property $output slack_min]
+    if {$setup_before >= $setup_target} {
+      continue
+    }
+
+    $inst swapMaster $new_master
+    set setup_after [get_property $output slack_max]
+    set hold_after [get_property $output slack_min]
+    if {$setup_after <= $setup_before || $hold_after < min($hold_before, $hold_margin)} {
+      $inst swapMaster $master
+      continue
+    }
+    if {$new_vt eq "SL"} {
+      incr slvt
+    }
+    incr swaps
+    incr taken
+    puts [format "Route ECO: %s %s to %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+      $name [$master getName] $new_vt $setup_before $setup_after $hold_before $hold_after]
+  }
+  if {$taken == 0} {
+    break
+  }
+}
+puts "Route ECO: $swaps threshold-voltage swaps, $slvt SLVT cells (limit $slvt_limit)"
+
+# A swapped cell's nets lose their annotation, so the figures come from a new extraction.
+eco_parasitics
+eco_figures "after"
+if {$swaps > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}
