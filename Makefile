@@ -69,23 +69,39 @@ check-bank-group-bad:
 	grep -m 3 "off the N edge" build/check_bank_group_bad.log
 
 # Every level from the checkout to GDS, the partitions' views for the top, sign-off of
-# every level and the project's own checks. It takes hours and runs outside CI. Each
-# level's sign-off runs even when another fails, and the target fails if any did. With
-# make -j2 the two partitions are built side by side (8 and 6 threads at their detailed
-# routes); the top waits for both.
-.PHONY: signoff-bank-group signoff-lane
-signoff-bank-group:
+# every level and the project's own checks. It takes hours and runs outside CI, as
+# make -j3 signoff: the two partitions are built side by side (8 and 6 threads at their
+# detailed routes), and each partition's sign-off runs beside the top's build. Each
+# level's verdict goes to build/signoff/LEVEL.status, so that one failing level stops
+# no other, and the target fails if any did.
+.PHONY: build-bank-group build-lane build-top signoff-bank-group signoff-lane signoff-top
+build-bank-group:
 	$(MAKE) --no-print-directory -f flow/flow.mk views-bank-group
 
-signoff-lane:
+build-lane:
 	$(MAKE) --no-print-directory -f flow/flow.mk final-lane
 	$(MAKE) --no-print-directory -f flow/flow.mk abstract-lane
 
-signoff: signoff-bank-group signoff-lane
+build-top: build-bank-group build-lane
 	$(MAKE) --no-print-directory -f flow/flow.mk final-top
+
+signoff_level = mkdir -p build/signoff; \
+  $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out build/signoff/$(1); \
+  echo $$? > build/signoff/$(1).status
+
+signoff-bank-group: build-bank-group
+	$(call signoff_level,lds_bank_group)
+
+signoff-lane: build-lane
+	$(call signoff_level,lds_lane)
+
+signoff-top: build-top
+	$(call signoff_level,lds_top)
+
+signoff: signoff-bank-group signoff-lane signoff-top
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks clock-report flat-timing || status=1; \
 	exit $$status
