@@ -53,11 +53,15 @@ route-bank-group: grt-bank-group
 	$(bank_group_late) NUM_CORES=8 route
 
 # Threshold-voltage swaps on failing setup paths of the routed database, which change no
-# wire; the database is written again only when a cell changed.
+# wire. The first session finds them on an extraction and lists them, the second makes
+# them on a fresh copy, since the extraction drops the router's patches.
 route_eco = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+route_eco_apply = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_eco_apply.tcl \
+  RUN_LOG_NAME_STEM=5_4_route_eco_apply
 
 eco-bank-group: route-bank-group
 	$(bank_group_late) $(route_eco)
+	$(bank_group_late) $(route_eco_apply)
 
 final-bank-group: eco-bank-group
 	$(bank_group_late) finish

@@ -4,9 +4,11 @@
 # footprint and pin layout, so no cell moves and no wire changes. Hold repair padded these
 # paths on estimated wires, and the routed wires are longer, so a delay cell may also go
 # faster where the fast corner's hold slack still covers it. Each swap is kept only if the
-# cell's setup slack improves and its hold slack stays above the margin. The database is
-# written back only when something changed, so that a second run leaves the finish stage
-# as it is.
+# cell's setup slack improves and its hold slack stays above the margin.
+#
+# The extraction drops the router's patches, so this session never writes the database.
+# It lists the swaps in 5_4_route_eco_swaps.tcl, and route_eco_apply.tcl makes them on a
+# fresh copy.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -73,6 +75,7 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup_target 10
 set faster {R L L SL}
 set swaps 0
+set swap_list {}
 for {set round 0} {$round < 10} {incr round} {
   set taken 0
   foreach name [eco_candidates $setup_target] {
@@ -110,6 +113,7 @@ for {set round 0} {$round < 10} {incr round} {
     if {$new_vt eq "SL"} {
       incr slvt
     }
+    lappend swap_list [list [$inst getName] [$new_master getName]]
     incr swaps
     incr taken
     puts [format "Route ECO: %s %s to %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
@@ -124,6 +128,6 @@ puts "Route ECO: $swaps threshold-voltage swaps, $slvt SLVT cells (limit $slvt_l
 # A swapped cell's nets lose their annotation, so the figures come from a new extraction.
 eco_parasitics
 eco_figures "after"
-if {$swaps > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-}
+set stream [open $::env(RESULTS_DIR)/5_4_route_eco_swaps.tcl w]
+puts $stream $swap_list
+close $stream

@@ -35,6 +35,7 @@ route-lane:
 
 eco-lane: route-lane
 	$(lane_orfs) $(route_eco)
+	$(lane_orfs) $(route_eco_apply)
 
 final-lane: eco-lane
 	$(lane_orfs) finish

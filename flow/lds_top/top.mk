@@ -75,6 +75,7 @@ route-top: views-top
 
 eco-top: route-top
 	$(top_orfs) $(route_eco)
+	$(top_orfs) $(route_eco_apply)
 
 final-top: eco-top
 	$(top_orfs) finish
