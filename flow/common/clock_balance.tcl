@@ -143,10 +143,12 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     } else {
       lassign [$root_inst getLocation] x y
     }
+    # insert_buffer appends one counter to both names, so the same stem for the buffer and
+    # its net gave a net and a cell of one name (clock_balance_01933), which Verilog refuses.
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     insert_buffer -buffer_cell $balance_cell -load_pins [get_pins $load_pin] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clock_balance_${round} -net_name clock_balance_${round}
+      -buffer_name clock_balance${round}_buffer_ -net_name clock_balance${round}_net_
     incr moved
   }
   utl::info FLW 761 [format "Clock balance round %d: %d branches delayed towards %s." \
