@@ -166,14 +166,14 @@ Findings from the runs
      - open: the channels now carry only each side's return, but the top's global route was stopped before it gave a figure, and the run between the columns now overflows the lane partition (next row)
    * - The lane partition's global route with the column copies. Every request bit runs from its lane's data register to both columns' pins, 110.88 um apart, which adds 78,055 um of horizontal wire to the strip's own 119,421 um. M2, M4 and M6 run at 78 to 81% of their derated capacity and the route overflows (4,703 with the address pins at the west end, 11,613 with them at the middle).
      - serious
-     - Open. The strip needs about a third more horizontal track than 35 um gives, or the fan-out must move: narrower channels for a taller strip (the channels hold E3 and E7 at about 40%), the top's E7 merge moved into the strip to free channel height, or each group's request select fed per bank from the lane, which moves a unit between partitions against the requirements' split. Each is to be worked against the 12 um channel limit, the 50% utilization and the pin budget. With the address block at the west end, M6 straps every 10.8 um and global-route reserves of 5 to 20%, the global route converges (M2 66%, M4 72%, M6 64%), but detailed routing stalls between 10,800 and 12,900 violations and still leaves 7,860 after its fifth pass (the first pass to GDS), so the thin reserves only hide the shortage. Narrower channels do not help on their own: 568 return nets cross the middle of the south channel, and at 9 um a channel has 558 tracks of M2, M4 and M6 there.
-     - Global and detailed route of ``lds_lane``
-     - open
+     - Open. The strip needs about a third more horizontal track than 35 um gives, or the fan-out must move: narrower channels for a taller strip (the channels hold E3 and E7 at about 40%), the top's E7 merge moved into the strip to free channel height, or each group's request select fed per bank from the lane, which moves a unit between partitions against the requirements' split. Each is to be worked against the 12 um channel limit, the 50% utilization and the pin budget. With the address block at the west end, M6 straps every 10.8 um and global-route reserves of 5 to 20%, the global route converges (M2 66%, M4 72%, M6 64%), but detailed routing stalls between 10,800 and 12,900 violations and still leaves 7,860 after its fifth pass (the first pass to GDS), so the thin reserves only hide the shortage. Narrower channels do not help on their own: 568 return nets cross the middle of the south channel, and at 9 um a channel has 558 tracks of M2, M4 and M6 there. The second pass to GDS (release run, same floorplan) fell to 2,783 after pass 4.
+     - Global and detailed route of ``lds_lane``, first and second pass to GDS
+     - open (2,783 markers)
    * - The bank group's detailed route. After two passes 8,200 violations remain, nine in ten of them end-of-line, short and spacing markers on M2 to M4 in the band between 6 and 16 um, where the return select's AND-OR cells reach 24 pins per um2 (31 at most) and M3 runs at 77 to 81% of its derated capacity. A screen that moved a third of the band's sites out left the band's count unchanged and raised the pockets'.
      - serious
-     - Open. The markers follow the wiring through the band rather than its cells. The first pass to GDS routed on through eleven passes and fell steadily to 935 markers, 921 of those that sign-off counts in the band, so the band routes slowly rather than not at all. In the second pass the gated and free clock branches were balanced, which took the delay cells off the request inputs, and the route fell to 434 markers after pass 10 (426 in the band). To be tried: more reserve on M2 and M3 over the band alone, fewer hold cells on the SRAM inputs, and a return select mapped into fewer, larger cells.
-     - Detailed route of ``lds_bank_group``, second pass to GDS
-     - open (434 markers)
+     - Open. The markers follow the wiring through the band rather than its cells. The first pass to GDS routed on through eleven passes and fell steadily to 935 markers, 921 of those that sign-off counts in the band, so the band routes slowly rather than not at all. In the second pass the gated and free clock branches were balanced, which took the delay cells off the request inputs, and the route fell to 434 markers after pass 10 (426 in the band). The third pass (release run) fell to 85 after pass 10. To be tried: more reserve on M2 and M3 over the band alone, fewer hold cells on the SRAM inputs, and a return select mapped into fewer, larger cells.
+     - Detailed route of ``lds_bank_group``, second and third pass to GDS
+     - open (85 markers)
    * - The top's clock tree put the partitions' registers 30 to 80 ps before its own, counted with their views' insertion delay, and the lane's request pins missed by 86.8 ps.
      - serious
      - A script after the tree delays each early branch at its root, counting a partition's clock pin with its view's insertion delay, per clock. On the trial top the worst slack went to -30.1 ps.
@@ -197,23 +197,23 @@ Findings from the runs
    * - The bank group's first pass missed setup by 186.6 ps on the request inputs of the E4 registers. Their gated branch came 40 to 50 ps after the free branch of the band, the inputs' delays count from the mean arrival, and the hold repair after global routing put up to three delay cells (about 520 ps at SS) on each input. The same branch missed the port skew limit by 3.3 ps.
      - serious
      - The bank group's post-tree hook runs the same branch balance as the lane partition (branch means 349.9 and 348.4 ps). The second pass meets the port skew limit (48.0 ps) and misses setup by 44.1 ps on SRAM write-data paths instead.
-     - Sign-off of ``lds_bank_group``, second pass
-     - fixed (port skew); setup open
+     - Sign-off of ``lds_bank_group``, second and third pass
+     - fixed: the third pass meets setup and hold at every corner after the timing ECO, which moves the cells of failing paths, delay cells included where the fast corner's hold allows, to a faster threshold voltage; its port skew misses again on 3 of 1,291 registers
    * - The top's static drop with the bump array (each rail every 50 um, points on the M9 straps under 16 um pads) is 4.56% on VDD, worst in the middle of the lane strip, against the top's 2.2%.
      - serious
-     - Open. Not yet analysed: the current path from the bumps through the top's M7 straps into the strip's M6 straps, and whether the top's share needs denser M7 straps over the strip.
+     - Analysed: the worst node is the lane partition's own instance, into which the sign-off command puts the partition's whole current at one point of its 0.288 um M6 pin strap. The top's own cells read 1.66% on VDD and 1.25% on VSS with the same sources. The row stays open as a fault of the command, and the project's own check over the top's cells stands in (Project checks, Top IR drop). The pin straps under the lane's real, distributed load are not measured by either level.
      - ``signoff run --only ir`` on ``lds_top``, first pass
      - open
    * - The ring test on the routed lane partition returns tag 64 where 63 is due, at 3,090 ns. The case raises ``test_mode`` for a block of stores, loads and permutes. The flow connects the test enable of the ten register-level gates that synthesis infers to ``test_mode``, and for those registers the gate is the load enable, so they load every cycle while it is high. The permute's saved beat 0 is overwritten by beat 1. The synthesized netlist, whose gates have the test enable tied low, passes, and so does the routed netlist with the test enables tied low.
      - moderate
      - Function is defined with ``test_mode`` low (Interface, Operations), so the routed netlist does what the plan says. The flow's scan swap now connects the inferred gates' test enable to ``scan_en`` at every level, as is usual for register-level gates. Shift still opens them, a capture cycle keeps the registers' own enables, and ``test_mode`` then opens only the root and SRAM gates, which changes no data. The ring case stays as it is and fails until the lane is rebuilt with the new flow.
      - Gate-level ring test on ``lds_lane``, first pass to GDS; the lane's next pass
-     - fix in the flow, rebuild pending
+     - fix in the flow; the lane's second pass could not run the ring case, since its netlist names a net and a buffer alike (``signoff/pending``)
    * - The top's first sign-off run missed setup by 124.6 ps at SS on 80 endpoints, all from ``core_reset_q`` to the E7 return registers. The E7 registers reset to zero, so the reset reached 1,024 reset gates in both channels, through a chain of six buffers of up to 76 loads each (1.0 ns from the clock pin).
      - serious
      - RTL change after the freeze, for this report: E7 has no reset (Specification, Reset). It is on the ungated clock, which runs through reset, and it loads the OR of its side's two E6 registers, which reset to zero, so it holds zero from the second edge of the partitions' reset. The reset's fan-out at the top falls by 1,024, and each E7 bit loses its reset gate in the crowded channels.
      - Top bench and four-state reset run on the new RTL; the top's next pass
-     - fixed in the RTL, top rebuild pending
+     - fixed: no reset path is among the top's second pass's misses
 
 Second review of the plan
 =========================

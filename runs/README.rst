@@ -258,6 +258,39 @@ estimates.
      - 2,821.4
      - 78f1c1f
      - Second pass: bank group with balanced branches, and the top to GDS
+   * - bank-group-third-pass
+     - lds_bank_group
+     - release run from a clean clone: synthesis to detailed route pass 10, timing ECO, fill, GDS, views, sign-off
+     - +3.1
+     - 0
+     - +0.1
+     - 0
+     - 85
+     - 2,342.9
+     - 57b7362, ECO stage 22bb7b6
+     - Third pass: timing ECO stage, release run, and the top on the second-pass views
+   * - lane-second-pass
+     - lds_lane
+     - release run from a clean clone: synthesis to detailed route pass 4, timing ECO, fill, GDS, views, sign-off (netlist unreadable)
+     - -19.9
+     - -27.6
+     - +6.2
+     - 0
+     - 2,783
+     - 3,947.9
+     - 57b7362, ECO stage 22bb7b6
+     - Third pass: timing ECO stage, release run, and the top on the second-pass views
+   * - top-second-pass
+     - lds_top
+     - placement on the bank group's second-pass views, clock tree, global route, detailed route to pass 4, timing ECO, fill, GDS, sign-off without drc and lvs (netlist unreadable)
+     - -55.4
+     - -347.3
+     - -5.1 (SS), met (FF)
+     - 777
+     - 1,240
+     - 2,771.1
+     - e68b5dd, ECO stage 22bb7b6
+     - Third pass: timing ECO stage, release run, and the top on the second-pass views
 
 Records
 =======
@@ -276,5 +309,6 @@ Records
 - Lane partition through routing
 - First pass to GDS: lane partition and bank group
 - Second pass: bank group with balanced branches, and the top to GDS
+- Third pass: timing ECO stage, release run, and the top on the second-pass views
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

@@ -132,3 +132,150 @@ command puts the lane partition's whole current into its pin strap. The top's
 own cells read 1.66% on VDD and 1.25% on VSS (``checks/top_ir.py``, Project
 checks, Top IR drop). The row is a fault of the command, and the own check
 stands in.
+
+Release run from a clean clone
+------------------------------
+
+``make -j3 signoff`` started from an empty ``build/`` in a clean clone of
+57b7362. It built the bank group and the lane partition side by side (8 and
+6 threads at their detailed routes, the rest at 4) and then started the top,
+which did not end in this session. Its first timing ECO wrote the database
+back from the session that had extracted it, which drops the router's patches:
+the bank group's sign-off then read 2,703 corner-spacing markers on M3 alone
+and 76 database wires missing from the GDS. The ECO was split into two
+sessions (22bb7b6), each partition's ``5_route.odb`` was put back from
+``5_3_fillcell.odb``, and the ECO, finish, views and sign-off stages were run
+again in that clone. The figures below are from that second ECO. Both
+partitions made the same swaps both times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Bank group, second pass
+     - Bank group, third pass
+     - Lane, first pass
+     - Lane, second pass
+   * - After the tree: setup, hold (ps)
+     - +3.1, -7.3
+     - +0.6, -13.7
+     - see the first pass's record
+     - -1.5, -20.2
+   * - Global-route overflow
+     - 2
+     - 0
+     - 0
+     - 0
+   * - After global-route repair: setup, hold (ps)
+     - -58.9, +6.2
+     - -25.9, -1.4
+     - see the first pass's record
+     - -9.5, +7.2
+   * - Detailed route
+     - 434 after pass 10 (2 h 49 min)
+     - 85 after pass 10 (2 h 10 min)
+     - 7,860 after pass 4
+     - 2,783 after pass 4 (2 h 19 min)
+   * - ECO swaps, flow setup before and after (ps)
+     - none
+     - 51, -49.15 to +10.68
+     - none
+     - 86, -41.97 to -21.66
+   * - Sign-off setup, hold (ps)
+     - -44.1, +2.9
+     - +3.1 (SS), +0.1 (FF)
+     - -59.6, +3.5
+     - -19.9, +6.2
+
+Detailed routing of both partitions fell faster than before:
+
+.. code-block:: text
+
+   lds_bank_group  19426 8548 8389 2202 1203 675 520 359 290 154 85
+   lds_lane        20512 7823 7825 3660 2783
+
+The bank group now passes ``slack`` in both modes at every corner, and its
+``port_buffers`` item passes with the new ``scan_out`` buffers. It still fails
+``routing`` (85 markers, 11 shorts in the trace), ``drc`` (5 markers),
+``lvs`` (8 shorts), ``electrical`` (69 pins over the slew limit at SS),
+``clocks`` (port skew 81.0 ps on 3 of 1,291 port registers, and one clock pin
+at 105 ps of slew at TT) and ``ir`` (0.845% on VSS against 0.8%). Its static
+power is 12.14 mW and its cell area 2,342.9 um2.
+
+The lane partition's sign-off stopped at the netlist: the clock balance had
+named a net and a buffer ``clock_balance_08000``, which Verilog refuses, so
+``gatesim``, ``equiv``, ``rtl``, ``structure``, ``crossings``, ``power`` and
+``ir`` could not build it, and the ring case was not run on the new netlist.
+``insert_buffer`` appends one counter to the buffer's and the net's names,
+and the balance gave both the same stem. The flow now gives them distinct
+stems (c79fdd0). The lane's setup misses by 19.9 ps on 2 endpoints, its route
+leaves 2,783 markers, 228 deck markers and 159 shorts, and 19 pins miss the
+slew limit.
+
+The top on the second-pass views
+--------------------------------
+
+The top was placed and routed again in the working tree on the bank group's
+second-pass views and the lane's first-pass views, with the E7 change, the
+new scan swap and stitch, and 4 detailed passes. Detailed routing ran at
+4 threads, since this run was started through the finish stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First pass
+     - Second pass
+   * - After the tree: setup, hold (ps), hold buffers
+     - -81.0, +9.5, 2,519
+     - -57.2, +4.9, 3,194
+   * - Global-route overflow
+     - 817
+     - 777
+   * - After global-route repair: setup, hold (ps)
+     - -85.4, -5.4
+     - -51.4, -7.7
+   * - Detailed route
+     - 3,744 after pass 2
+     - 1,213 after pass 4
+   * - Sign-off setup (ps)
+     - -124.6 (reset to E7)
+     - -55.4 (scan ports into the lane's scan_in pins, func mode)
+   * - Sign-off output setup, hold (ps)
+     - -19.9; -38.9 (SS), -14.0 (FF)
+     - -11.0; -5.1 (SS), FF met
+   * - Cell area (um2)
+     - 2,821.4
+     - 2,771.1
+
+.. code-block:: text
+
+   lds_top  20120 5505 4293 1689 1213
+
+The reset fan-out is gone from the worst paths. Every path that still misses
+setup starts at a scan port and ends at the lane's ``scan_in`` pins in mode
+``func``: the lane's view times its scan inputs against its clock whatever
+the mode. The hold repair after the tree needed 3,194 buffers, mostly for
+the partitions' outputs into E3 and E7. With placement parasitics at the
+fast corner, an E7 register from group 1 is clocked at 562 ps, while the
+group's output arrives at 588 ps, 257 ps of it the view's clock to output, so
+small changes in the top's tree move hundreds of such endpoints across zero.
+
+Sign-off of the top (all checks but ``drc`` and ``lvs``) passes ``macros``
+now, since the top was placed on the views that it is signed with. It also
+stopped at the netlist, on ``clock_balance_01933``, so ``gatesim``,
+``equiv``, ``rtl``, ``structure``, ``crossings``, ``power`` and ``ir`` did
+not run, and 49 balance nets have no parasitics, which also spoils the ring
+clock's slew figures. Routing leaves 1,240 markers and 341 shorts in the
+trace, 54 pins miss the slew limit at SS, and one E7 port register misses the
+port skew by 6.1 ps. Mutants: 90% and 85% in control.
+
+What was not run
+----------------
+
+The clock report and flat timing were not run again, since the top's netlist
+cannot be read. The top's ``drc`` was left out of its sign-off run, and its
+``lvs`` cannot run on this machine. The release run's top was still in its
+clock tree when the session's runs were stopped, so ``make signoff`` has not
+yet finished from a clean checkout. No slew repair was made after routing at
+any level. The lane partition's strip is still short of horizontal track.

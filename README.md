@@ -9,7 +9,7 @@ It is built in ASAP7 for 1.0 GHz at the slow corner, as four hardened bank
 groups (`lds_bank_group`), one lane partition (`lds_lane`) and the top
 (`lds_top`).
 
-![Routed top: the lane strip between the two rows of bank groups (grey), with the top's own wiring in the channels](runs/images/top_routed.png)
+![Routed top, second pass: the lane strip between the two rows of bank groups (grey), with the top's own wiring in the channels](runs/images/top_routed_second.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); the run records are in `runs/`.
@@ -23,8 +23,8 @@ on the partitions' clock-tree views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane partition -59.6 ps (first pass, unfinished route, sign-off); bank group -44.1 ps (second pass, unfinished route, sign-off; SRAM paths are estimates); top -124.6 ps (first pass, unfinished route, sign-off: the core reset register's fan-out to E7) | lane-first-pass, 02a39be; bank-group-second-pass, 0e6fdc5; top-first-pass, 78f1c1f |
-| Hold at FF | 8 ps uncertainty | lane +3.5 ps; bank group +2.9 ps; top -14.0 ps at FF on E3 outputs into group 2, and -38.9 ps at SS on a scan path into group 2 (all sign-off on unfinished routes) | same runs |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group +3.1 ps (third pass, release run, after the timing ECO; SRAM paths are estimates); lane partition -19.9 ps on 2 endpoints (second pass, release run, after the ECO); top -55.4 ps, all on scan ports into the lane in func mode (second pass) | bank-group-third-pass and lane-second-pass, 57b7362 with the ECO stage of 22bb7b6; top-second-pass, e68b5dd with 22bb7b6 |
+| Hold at FF | 8 ps uncertainty | bank group +0.1 ps; lane +6.2 ps; top met at FF, -5.1 ps at SS on one lane request input (sign-off, unfinished routes) | same runs |
 | Ring clock | 100 MHz, asynchronous | constrained; crossings bounded to 1 ns, the ring chains' scan pins on `ring_clk` (early run passes) | `signoff --early` at the top, 2cab81c |
 | Modes | func and shift | both constrained at every level (early runs pass) | `signoff --early`, 2cab81c |
 | Port budgets | request 450 ps in, return 500 ps out, ring 4 ns | in the SDC, held by sign-off's `sdc` check (early run passes) | `signoff --early` at the top, 2cab81c |
@@ -37,7 +37,7 @@ on the partitions' clock-tree views are estimates.
 | Channels between partitions | plain channels at most 12 um | 11.88 um between the columns (plain); 15 um beside the lane strip, where the channels hold the top's pipeline registers and root gates (review table) | top floorplan check on top-first-pass, 6c93ad1 |
 | Top outline | 1.3 : 1 | 210 x 273 um, 1.300 : 1 | top-columns, d5d1357 |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions; the top's router has M8 at zero capacity and detailed routing stops at M7 | 0b45a48 |
-| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | lane 0.55% (3.84 mV at 12.0 mW); bank group 0.72% (5.06 mV at 12.2 mW); top 4.56% on VDD with the bump array as sources (`signoff run --only ir`) | lane-first-pass, 02a39be; bank-group-second-pass, 0e6fdc5; top-first-pass, 675841d |
+| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 0.845% on VSS (5.92 mV at 12.1 mW, third pass); lane 0.55% (first pass; the second pass's netlist could not be read); top: the command reads 4.56% at the lane's single node (`tool:` row), and the top's own cells read 1.66% on VDD and 1.25% on VSS (`checks/top_ir.py`, first pass) | bank-group-third-pass, 57b7362; lane-first-pass, 02a39be; top-first-pass, 675841d and 8c0e7b1 |
 | Size | about 107,000 placed cells, 64 SRAMs | synthesis 4 x 15,282 + 18,434 + 10,747 cells; top 15,855 cells after its tree, 64 SRAMs | bank-group-route C, lane-route, top-west |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff --only coverage`, 32c68cf |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 17 of 20; lane partition 29 of 30, 16 of 20 | `signoff --only mutants`, 917cca5 (top) and 7a67e47 (lane) |
@@ -46,42 +46,49 @@ on the partitions' clock-tree views are estimates.
 
 Revision a0 has its RTL, testbench, reference model, Murphi models, constraints
 by mode and the flow of every level to GDS. The RTL is frozen from commit
-32c68cf, where the bench reaches 100% of lines and branches at every level.
-Nothing is signed off. Every level has been taken to GDS with a detailed route
-of fixed length and run through `signoff` whole (`runs/first_pass.rst`,
-`runs/second_pass.rst`). Every run fails, mostly on what the unfinished routes
-leave, and each miss stands in `signoff/pending`.
+32c68cf, where the bench reaches 100% of lines and branches at every level;
+one later change, E7 without reset, has its reason in the review table.
+Nothing is signed off. Every level has been taken to GDS and through
+`signoff` (`runs/first_pass.rst`, `runs/second_pass.rst`,
+`runs/third_pass.rst`), and each miss stands in `signoff/pending`.
+
+The release run (`make -j3 signoff`) started from a clean clone and built
+both partitions to GDS, their views and their sign-off; its top was still in
+its clock tree when the session's runs stopped, so the target has not yet
+finished from a clean checkout. A timing ECO after detailed routing swaps
+cells on failing setup paths to a faster threshold voltage, which moves no
+wire.
 
 Open, with the run records and the review table:
 
-- The lane partition's detailed route leaves 7,860 markers after its fifth
-  pass. The column copies leave the strip's horizontal layers without spare
-  track, and the ways out need an architecture review. Setup misses by
-  59.6 ps. The ring test fails on its routed netlist because the flow puts the
-  test enable of the inferred register-level clock gates on `test_mode`, which
-  the ring case raises during traffic. The enable moves to `scan_en` at the
-  next rebuild of the partitions.
-- The bank group's second pass, with its gated and free clock branches
-  balanced, leaves 434 markers after pass 10, nearly all in the band. Setup
-  misses by 44.1 ps on SRAM write-data paths that carry delay cells for the
-  SRAM's hold. Its port skew now passes. Its utilization is 48.0% against 52%
-  (`signoff/pending`).
-- The top's channels beside the lane strip are 15 um, since each side's 512
-  return bits cross their middle. They hold the top's pipeline registers, so
-  they are not plain channels, and the gap between the columns stays at
-  11.88 um. The global route ends 817 over capacity and the detailed route
-  leaves 3,744 markers after pass 2, most of them in the channels. The top's
-  static drop with the bump array is 4.56% against its 2.2%. Setup misses by
-  124.6 ps on the core reset's fan-out, and hold by 14 ps at FF.
-- The top's whole sign-off run was killed by the kernel's out-of-memory
-  killer at 49 GB while its lvs check, which traces the GDS's metal, was
-  still running, so the top has no lvs result and no recorded figures. That
-  row of `signoff/pending` is marked as a fault of the command on this
-  machine (`tool:`). The routing check's trace of opens and shorts and each
-  partition's own lvs stand in for it.
-- The clock report across the levels fails: the top was balanced to the bank
-  group's first-pass views, and the SRAM clock pins of the second pass arrive
-  56 to 92 ps after the mean at SS.
+- The bank group's third pass meets setup and hold at every corner. Its route
+  leaves 85 markers after pass 10 (5 deck markers, 8 shorts), 69 pins miss
+  the slew limit at SS, three port registers miss the port skew by up to
+  31 ps, and its drop is 0.845% on VSS against 0.8%. Its utilization is 48.0%
+  against 52%.
+- The lane partition's second pass leaves 2,783 markers after pass 4, against
+  7,860 on the first. The column copies leave the strip's horizontal layers
+  without spare track, and the ways out need an architecture review. Setup
+  misses by 19.9 ps on 2 endpoints.
+- The lane's and the top's latest netlists name a net and a buffer alike,
+  from the clock balance, so sign-off could not build them for gate-level
+  simulation, equivalence, power and drop. The flow now gives them distinct
+  names, and both levels are to be rebuilt; the lane's ring test, which the
+  move of the register-level gates' test enable to `scan_en` is to fix, is
+  waiting for that rebuild.
+- The top's second pass, on the bank group's second-pass views, passes
+  `macros` and loses the reset fan-out. Its route leaves 1,240 markers after
+  pass 4, most in the channels beside the lane strip, and setup misses by
+  55.4 ps only on scan ports into the lane in func mode. Its hold repair
+  needs about 3,200 buffers for partition outputs into E3 and E7.
+- The top's lvs cannot run on this machine: sign-off's check was killed by
+  the out-of-memory killer at 49 GB in a whole run and at 45.3 GB when run
+  alone (`tool:` row). The routing check's trace of opens and shorts and each
+  partition's own lvs stand in.
+- The top's `ir` figure is the drop at the one node into which the command
+  puts the lane partition's whole current (`tool:` row). The project's own
+  check over the top's own cells stands in (`make top-ir`).
+- The clock report and flat timing were last run on the first pass and fail.
 
 The project's own checks are in `checks/` (`doc/checks.rst`): the four-state
 reset run, the scan shift run of every chain, the clock report, flat timing
@@ -109,6 +116,9 @@ across the hierarchy and the idle power run.
 | `make place-bank-group`, `make place-lane`, `make place-top` | the flow of each level through placement, into `build/` |
 | `make cts-lane`, `make grt-lane`, `make final-lane`, `make abstract-lane` | the lane partition's tree, global route, route to GDS, and its views (one corner a session) |
 | `make cts-top`, `make grt-top`, `make final-top` | the same for the top, on the partitions' views |
+| `make -j3 signoff` | the release run: every level from the checkout to GDS, the views, sign-off of every level and the project's own checks (hours, outside CI) |
+| `make -f flow/flow.mk eco-bank-group`, `eco-lane`, `eco-top` | the timing ECO on a level's routed database (threshold-voltage swaps on failing setup paths); the finish targets run it |
+| `make top-ir`, `make top-ir-bad` | the top's static drop over its own cells from sign-off's node voltages, and its run on a 1.0% limit |
 | `make -f flow/flow.mk check-top`, `make check-top-bad` | the top's floorplan check on its placed database (outline, partitions, channels, pin sides, layers), and its run on a bad target |
 | `make -f flow/flow.mk bump-sources-top` | prints the bump array's source points for the `[power]` table of `signoff/lds_top.toml` |
 | `make trial-views`, then a top target with `LANE_VIEWS` and `BANK_GROUP_VIEWS` set to `build/trial_views/...` | the top on views written from the partitions' clock-tree databases, before they are routed |
