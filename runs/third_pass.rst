@@ -270,11 +270,41 @@ clock's slew figures. Routing leaves 1,240 markers and 341 shorts in the
 trace, 54 pins miss the slew limit at SS, and one E7 port register misses the
 port skew by 6.1 ps. Mutants: 90% and 85% in control.
 
+Clock report and flat timing
+----------------------------
+
+Both ran on the working tree's databases and sign-off outputs: the top's
+second pass with the bank group's second pass and the lane's first pass, the
+views that the top was built on. Both fail.
+
+The clock report (``make clock-report``) puts the bank groups' SRAM clock pins
+54.7 to 103.8 ps after the mean of all 15,899 registers at SS (943.7 ps), and
+group 2's free branch 61.9 ps after it, against 50 ps. Each SRAM gate takes
+its clock from the leaf net nearest to it, so the macros' clock pins are one
+gate later than the registers around them.
+
+Flat timing (``make flat-timing``, 22 minutes) read the top's netlist, in
+which OpenSTA accepts the shared name, but 49 balance nets have no
+parasitics:
+
+.. code-block:: text
+
+   func slow (setup): worst slack -177.9 ps, TNS -12095.7 ps on 382 endpoints
+     -177.9  scan_in[13]  ->  u_bank_group1/data_q[391]$_DFFE_PP_/SI
+   func fast (hold): worst slack -39.5 ps, TNS -1835.8 ps on 365 endpoints
+     u_lane: 40 violating, -39.5 ps flat against +3.5 ps alone
+     -14.6  u_lane/u_broadcast_g02.xbar_req_row[2]$_DFFE_PP_/QN  ->  u_request_pipe2.xbar_req_row[2]$_DFFE_PP_/D
+
+The worst setup paths, flat and in the top's own sign-off, run from scan
+ports to scan inputs in mode ``func``. ``scan_en`` is held low there, but the
+reports show the scan flops' ``SI`` checks still timed, so these ports are
+timed at 1 GHz against the request budget. A false path from the scan ports
+in ``func`` needs its written reason and proof, and has not been added.
+
 What was not run
 ----------------
 
-The clock report and flat timing were not run again, since the top's netlist
-cannot be read. The top's ``drc`` was left out of its sign-off run, and its
+The top's ``drc`` was left out of its sign-off run, and its
 ``lvs`` cannot run on this machine. The release run's top was still in its
 clock tree when the session's runs were stopped, so ``make signoff`` has not
 yet finished from a clean checkout. No slew repair was made after routing at

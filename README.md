@@ -88,7 +88,9 @@ Open, with the run records and the review table:
 - The top's `ir` figure is the drop at the one node into which the command
   puts the lane partition's whole current (`tool:` row). The project's own
   check over the top's own cells stands in (`make top-ir`).
-- The clock report and flat timing were last run on the first pass and fail.
+- The clock report and flat timing fail on the top's second pass: SRAM clock
+  pins arrive up to 103.8 ps after the block's mean, and flat setup misses by
+  177.9 ps on scan ports that are timed in func mode.
 
 The project's own checks are in `checks/` (`doc/checks.rst`): the four-state
 reset run, the scan shift run of every chain, the clock report, flat timing
