@@ -95,7 +95,10 @@ signoff-bank-group: build-bank-group
 signoff-lane: build-lane
 	$(call signoff_level,lds_lane)
 
-signoff-top: build-top
+# The top's run reads the partitions' reports (levels, power, ir), so it follows their
+# runs: a partition's run empties its folder first, and beside it the top counted the
+# lane with no current.
+signoff-top: build-top signoff-bank-group signoff-lane
 	$(call signoff_level,lds_top)
 
 signoff: signoff-bank-group signoff-lane signoff-top

@@ -943,6 +943,15 @@ estimate) and a buffer to the pin, which fits easily. The lane's
 ``xbar_ret_*`` inputs pass through the side OR and the pass merge, about four
 gate levels, within their 385 ps.
 
+Each partition is closed with a ``BUFx2`` driving every input at its pin, and
+its timing views give each input's setup and hold as a single value taken with
+that sharp edge. The views therefore give every data input a transition limit
+of 100 ps, which the top's repair and the top's sign-off hold its nets to
+(``flow/common/write_views.tcl``). Without it, the top's third pass drove
+request nets 120 um across a group from ``BUFx2`` port buffers, and flat timing
+read 400 ps of slew at the lane's first cells and 110 ps more delay there than
+the top had seen through the view.
+
 Other paths
 -----------
 

@@ -87,7 +87,8 @@ proc fence {name box prefixes} {
     }
   }
 
-  # two levels of fan-in, clock gates included, that drive nothing else
+  # two levels of fan-in, clock gates included, that drive nothing else and lie in no
+  # other fence
   for {set level 0} {$level < 2} {incr level} {
     foreach inst [dict values $members] {
       foreach iterm [$inst getITerms] {
@@ -101,7 +102,7 @@ proc fence {name box prefixes} {
         }
         set other [$driver getInst]
         if {[dict exists $members [$other getName]] || [[$other getMaster] isBlock]
-            || [$other isFixed]} {
+            || [$other isFixed] || [$other getGroup] ne "NULL"} {
           continue
         }
         if {[feeds_only $other $members]} {
@@ -121,7 +122,8 @@ proc fence {name box prefixes} {
       }
       foreach load [$net getITerms] {
         set other [$load getInst]
-        if {$other eq $inst || [dict exists $members [$other getName]] || [$other isFixed]} {
+        if {$other eq $inst || [dict exists $members [$other getName]] || [$other isFixed]
+            || [$other getGroup] ne "NULL"} {
           continue
         }
         set master [$other getMaster]
@@ -152,3 +154,22 @@ fence north_channel [list [$core xMin] [$lane_box yMax] [$core xMax] \
 fence south_channel [list [$core xMin] [[partition_box u_bank_group2] yMax] [$core xMax] \
   [$lane_box yMin]] \
   {u_request_pipe2 u_request_pipe3 u_return_pipe_g23 u_clock_control}
+
+# Ring node, event counters and reset synchronizers
+#
+# On the third pass the placer put the ring node in the gap between groups 2 and 3 and
+# left both reset synchronizers at their reset pins, in the port band. ring_clk's tree
+# then spanned the ring synchronizer's two flops at the die's corner and the ring node
+# 100 um away: the tree builder laid its H-tree over group 2, whose buffers the
+# legalizer moved to the gap's edge at up to 100 um from their sinks, and 47 clock pins
+# saw up to 187 ps of slew at the typical corner. The core synchronizer's flops hung on a
+# leaf 72 ps later than the other two registers at ports, one of them in the event
+# counters. With the ring node and the synchronizers alone fenced, the placer moved the
+# event counters, which feed the ring node's shadows, to the gaps' far ends. The gap's
+# northern 70 um holds them all, so that each clock's sinks there lie together, next to
+# the south channel's request-valid register of the clock control.
+set gap_north [[partition_box u_bank_group2] yMax]
+set gap_south [expr {$gap_north - 70 * $dbu}]
+fence ring_gap [list [[partition_box u_bank_group2] xMax] $gap_south \
+  [[partition_box u_bank_group3] xMin] $gap_north] \
+  {u_ring_node u_event_counters u_sync_ring u_sync_core}

@@ -8,7 +8,7 @@ LANE_VIEWS ?= $(PROJECT_DIR)/build/lds_lane/results/asap7/lds_lane/base
 BANK_GROUP_VIEWS ?= $(PROJECT_DIR)/build/lds_bank_group/results/asap7/lds_bank_group/base
 
 .PHONY: views-top synth-top floorplan-top place-top repair-top cts-top grt-top route-top eco-top final-top
-.PHONY: pins-top image-top check-top bump-sources-top
+.PHONY: pins-top image-top image-routed-top check-top bump-sources-top
 .PHONY: clean-top
 
 # The flow looks for a block's views under the top's own results, as if it had built the
@@ -93,6 +93,13 @@ image-top:
 	  IMAGE_BOXES=$(PROJECT_DIR)/build/lds_top/placed_boxes.txt
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/layout_image.py \
 	  $(PROJECT_DIR)/build/lds_top/placed_boxes.txt $(PROJECT_DIR)/build/lds_top/placed.png
+
+# Picture of the routed top, build/lds_top/routed.png
+image-routed-top:
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/routed_boxes.py \
+	  $(or $(ROUTED_GDS),$(call results,lds_top)/6_final.gds) $(PROJECT_DIR)/build/lds_top/routed_boxes.txt
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/common/layout_image.py \
+	  $(PROJECT_DIR)/build/lds_top/routed_boxes.txt $(PROJECT_DIR)/build/lds_top/routed.png
 
 clean-top:
 	rm -rf $(PROJECT_DIR)/build/lds_top
