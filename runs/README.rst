@@ -324,6 +324,17 @@ estimates.
      - 2,863.6
      - 63fcd85, sign-off constraints 720d44a
      - Fourth pass: scan port isolation, the lane and the top rebuilt, and the ECO's new swaps
+   * - top-fourth-pass
+     - lds_top
+     - synthesis on both partitions' final views with the 100 ps input slew limit, detailed route to pass 4, timing ECO, fill, GDS, sign-off without bench, coverage, mutants, drc and lvs
+     - -10.8
+     - -187.2
+     - -32.5 (SS), -6.4 (FF)
+     - 1,594
+     - 3,395
+     - 3,081.5
+     - e10a0ef
+     - Fifth pass: a slew limit at the partitions' pins, and the top rebuilt on the final views
 
 Records
 =======
@@ -344,5 +355,6 @@ Records
 - Second pass: bank group with balanced branches, and the top to GDS
 - Third pass: timing ECO stage, release run, and the top on the second-pass views
 - Fourth pass: scan port isolation, the lane and the top rebuilt, and the ECO's new swaps
+- Fifth pass: a slew limit at the partitions' pins, and the top rebuilt on the final views
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.
