@@ -219,6 +219,16 @@ Findings from the runs
      - The scan ports are shift-mode ports (Interface, Ports). The top's func constraints cut the paths from ``scan_in`` and to ``scan_out``, and the flow holds them to the 10 ns shift period (Specification, Scan ports outside shift). The scan shift run proves on every level's final netlist that each ``scan_in`` bit reaches only ``SI`` pins and partitions' ``scan_in`` pins through buffers, and that every ``SE`` and partition ``scan_en`` is ``scan_en`` through buffers.
      - ``make scan-shift-final``; ``make scan-shift-bad`` (four bad netlists); the top's third sign-off run
      - fixed in the constraints: no scan path is among the top's third-pass misses or those of flat timing on the fourth pass
+   * - Flat timing on the fourth pass missed setup by 121.4 ps at SS on 217 request inputs into the lane's E0 registers, where the top's sign-off had read -9.7 ps. The top's ``BUFx2`` port buffers drove the request nets 120 um across a group and reached the lane's pins with up to 400 ps of slew, and the partitions' timing views give each input's setup and hold as one value, taken with a sharp edge, and set no slew limit on their pins.
+     - serious
+     - Each data input of a partition's view carries a ``max_transition`` of 100 ps (Specification, Partition ports), which the top's repair and the top's sign-off hold its nets to.
+     - The top's fourth pass (sign-off ``electrical``, flat timing)
+     - open: at placement every partition input read 100 ps or less, but on the routed top 201 of the lane's request pins exceed the limit (up to 343 ps), and flat timing misses by 145.0 ps on the worst of them
+   * - The top's third pass read 187.2 ps of clock slew at TT on 47 clock pins of the ring clock's tree, and its core synchronizer's flops 72.6 ps from the mean of the top's three port registers. The ring synchronizer's flops sat at the die's corner by their reset pin, 100 um from the ring node, so the tree spanned both, and its buffers, laid over group 2, were moved to the gap's edge far from their sinks.
+     - moderate
+     - The ring node, the event counters and both reset synchronizers are fenced together in the gap between groups 2 and 3 (``flow/lds_top/placement.tcl``).
+     - The top's fourth pass (sign-off ``clocks``)
+     - fixed: ``clocks`` passes on the top's fourth pass (clock slew 34.8 ps, port skew 34.4 ps); the fence's cells crowd the gap's mouth, where the global route's overflow doubled
 
 Second review of the plan
 =========================

@@ -622,13 +622,17 @@ band's flops.
      - Measured
    * - ``lds_bank_group`` ``clk``
      - from its timing view
-     - pending (partition run)
+     - 179.1 / 264.2 / 291.0 ps (min / mean / max) to its registers
    * - ``lds_lane`` ``clk`` and ``clk_stage``
      - from its timing view
-     - pending (partition run)
+     - 256.1 / 281.0 / 325.1 and 250.8 / 281.9 / 321.8 ps
    * - ``lds_top`` registers
      - balanced to the partitions
-     - pending (top run)
+     - branch means 934.7 to 959.6 ps from ``clk``, against 972.1 ps for all
+       the block's registers; groups 2 and 3 up to 128 ps late (pending)
+
+Measured values are at SS from ``make clock-report`` on the routed
+databases of the top's fourth pass (record: Fifth pass).
 
 Crossings
 ---------
