@@ -228,7 +228,7 @@ Findings from the runs
      - moderate
      - The ring node, the event counters and both reset synchronizers are fenced together in the gap between groups 2 and 3 (``flow/lds_top/placement.tcl``).
      - The top's fourth pass (sign-off ``clocks``)
-     - fixed: ``clocks`` passes on the top's fourth pass (clock slew 34.8 ps, port skew 34.4 ps); the fence's cells crowd the gap's mouth, where the global route's overflow doubled
+     - fixed: ``clocks`` passes on the top's fourth pass (clock slew 34.8 ps, port skew 34.4 ps); on the same pass the global route's overflow doubled at the gap's mouth, and a trial with the fence at the gap's southern end kept that hot spot (record: Fifth pass)
 
 Second review of the plan
 =========================

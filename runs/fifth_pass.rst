@@ -221,10 +221,16 @@ Seen and left alone
 
 - The route of the top is worse than on its third pass (3,395 markers against
   1,569), and the global route's overflow, which doubled, lies at the gap's
-  mouth. Fencing the ring node and
-  the event counters into a smaller box, or back to the gap's southern end,
-  with the synchronizers kept beside them, is the next trial; it was not made
-  in this pass.
+  mouth. A trial on a scratch copy put the same fence at the gap's southern
+  end (y = 3 to 73 um) and ran placement, the tree and the global route: 2,732
+  hold buffers after the tree (3,963 in the pass), setup -8.1 ps after the
+  tree's repair (-15.2), and an overflow of 1,206 (1,594), 738 of it on M6,
+  with the same hot spot at x = 80 to 120 um and y = 75 to 120 um. So the
+  fence's place is not the main cause. At placement the slew repair's buffers
+  (2,006 ``wire`` cells) stood 1,102 in the channel south of the lane strip,
+  508 in the north one, 245 in the port band and 151 in the gap; which nets crowd the hot spot
+  was not sorted out in this pass. The trial was stopped after the global
+  route and is not in the flow.
 - The top's clock tree reaches its registers at about 950 ps at SS. The tree
   builder's latency balance inserted 81 delay buffers (CTS-0036), 12 of them
   in series on the path to the lane's clock pin. A trial of

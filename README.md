@@ -77,8 +77,8 @@ Open, with the run records and the review table:
   its gate-level runs, equivalence, power and crossings pass. It misses setup
   by 10.8 ps and hold by 32.5 ps at SS on request inputs into the lane's pins,
   201 of which exceed the 100 ps slew limit that the partitions' views now set
-  on their inputs. Its global route ended 1,594 over capacity at the fenced
-  gap's mouth, and the route leaves 3,395 markers.
+  on their inputs. Its global route ended 1,594 over capacity at the mouth
+  of the gap between groups 2 and 3, and the route leaves 3,395 markers.
 - The top's func constraints cut the scan ports' paths, which the interface
   times in shift only; the scan shift run proves on every level's final
   netlist that no register takes `scan_in` while `scan_en` is low.
