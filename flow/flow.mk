@@ -52,8 +52,8 @@ grt-bank-group: place-bank-group
 route-bank-group: grt-bank-group
 	$(bank_group_late) NUM_CORES=7 route
 
-# Threshold-voltage swaps on failing setup paths of the routed database, which change no
-# wire. The first session finds them on an extraction and lists them, the second makes
+# Threshold-voltage swaps on failing setup paths of the routed database, and slower ones on
+# paths under the hold margin, which change no wire. The first session finds them on an extraction and lists them, the second makes
 # them on a fresh copy, since the extraction drops the router's patches.
 route_eco = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 route_eco_apply = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_eco_apply.tcl \

@@ -11,6 +11,14 @@ set balance_cell BUFx2_ASAP7_75t_L
 set balance_tolerance 12.0
 set balance_rounds 12
 
+# A level may aim some branches later than the latest by a set skew (ps), given as pairs
+# of branch and skew in BALANCE_BRANCH_SKEW, for example "block u_lane/clk" 25. A named
+# branch that is not found stops the run.
+set balance_skew [dict create]
+if {[info exists ::env(BALANCE_BRANCH_SKEW)]} {
+  set balance_skew $::env(BALANCE_BRANCH_SKEW)
+}
+
 proc clock_branches {} {
   set branches [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -113,6 +121,12 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     dict set means $key [branch_mean $members]
   }
   if {$round == 0} {
+    dict for {key skew} $balance_skew {
+      if {![dict exists $means $key]} {
+        utl::error FLW 765 "Clock balance: no branch '$key' for a set skew."
+      }
+      utl::info FLW 766 [format "Clock branch %s aimed %.1f ps after the latest branch." $key $skew]
+    }
     set latest [dict create]
     dict for {key mean} $means {
       set clock [get_name [lindex [get_property [lindex [dict get $branches $key] 0 0] clocks] 0]]
@@ -128,7 +142,11 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   }
   set moved 0
   dict for {key mean} $means {
-    if {[dict get $latest [dict get $clock_of $key]] - $mean <= $balance_tolerance} {
+    set skew 0.0
+    if {[dict exists $balance_skew $key]} {
+      set skew [dict get $balance_skew $key]
+    }
+    if {[dict get $latest [dict get $clock_of $key]] + $skew - $mean <= $balance_tolerance} {
       continue
     }
 

@@ -4,7 +4,8 @@
 # footprint and pin layout, so no cell moves and no wire changes. Hold repair padded these
 # paths on estimated wires, and the routed wires are longer, so a delay cell may also go
 # faster where the fast corner's hold slack still covers it. Each swap is kept only if the
-# cell's setup slack improves and its hold slack stays above the margin.
+# cell's setup slack improves and its hold slack stays above the margin. Then cells on
+# paths under the hold margin move to a slower threshold voltage where setup allows.
 #
 # The extraction drops the router's patches, so this session never writes the database.
 # It lists the swaps in 5_4_route_eco_swaps.tcl, and route_eco_apply.tcl makes them on a
@@ -234,6 +235,104 @@ foreach pin_name $slew_before {
 set slew_after [eco_slew_violators]
 puts "Route ECO: $slew_swaps swaps for slew; [llength $slew_before] pins over the limit before, [llength $slew_after] after (the swapped nets read estimated wires until the extraction below)"
 puts "Route ECO: $swaps threshold-voltage swaps in all, $slvt SLVT cells (limit $slvt_limit)"
+
+# Hold misses on the routed wires
+#
+# Hold repair before routing padded paths on estimated wires, and the routed wires, or
+# the swaps above, can leave a path under the margin at the fast corner. Each data-path
+# cell of such a path, the launching register included, may move to a slower flavour
+# (SLVT to LVT, LVT to RVT), with the same footprint and pins. A swap is kept only if
+# the endpoint's hold slack improves and the cell's worst setup slack at the slow corner
+# stays 30 ps above the setup target: a swapped cell's nets read estimated wires until
+# the next extraction, and the 30 ps cover that. The extraction first gives every
+# judgement routed wires.
+eco_parasitics
+set slower {SL L L R}
+set hold_target $hold_margin
+set setup_floor [expr {$setup_target + 30}]
+set hold_swaps 0
+
+proc eco_setup_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Paths are read by name before any swap: a swap updates the timing and leaves the paths
+# found before it stale.
+proc eco_hold_candidates {target} {
+  set work {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
+    set cells {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+    lappend work [list [get_full_name [get_property $path_end endpoint]] $cells]
+  }
+  return $work
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  set taken 0
+  foreach item [eco_hold_candidates $hold_target] {
+    lassign $item endpoint_name cell_names
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports $endpoint_name]
+    }
+    foreach name $cell_names {
+      set cell [get_cells $name]
+      set inst [sta::sta_to_db_inst $cell]
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || [string match ICG* [$master getName]] ||
+          ![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem vt]} {
+        continue
+      }
+      set new_master [$db findMaster $stem[dict get $slower $vt]]
+      if {$new_master eq "NULL"} {
+        continue
+      }
+      set hold_before [get_property $endpoint slack_min]
+      if {$hold_before >= $hold_target} {
+        break
+      }
+      swap_flavour $inst $new_master
+      set hold_after [get_property $endpoint slack_min]
+      set setup_after [eco_setup_slack $cell]
+      if {$hold_after <= $hold_before || $setup_after < $setup_floor} {
+        swap_flavour $inst $master
+        continue
+      }
+      if {$vt eq "SL"} {
+        incr slvt -1
+      }
+      lappend swap_list [list [$inst getName] [$new_master getName]]
+      incr swaps
+      incr hold_swaps
+      incr taken
+      puts [format "Route ECO: %s %s to %s for hold at %s, hold %.1f to %.1f ps, setup %.1f ps" \
+        [$inst getName] [$master getName] [dict get $slower $vt] $endpoint_name \
+        $hold_before $hold_after $setup_after]
+    }
+  }
+  if {$taken == 0} {
+    break
+  }
+}
+puts "Route ECO: $hold_swaps swaps to slower flavours for hold (target $hold_target ps, setup kept above $setup_floor ps)"
 
 # A swapped cell's nets lose their annotation, so the figures come from a new extraction.
 eco_parasitics

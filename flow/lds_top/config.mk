@@ -70,6 +70,15 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/clock_wire_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
+# Useful skew for the lane. The request inputs run from the port, after the outside's
+# 450 ps, over about 124 um of wire into the lane's compares and its E0 registers, and
+# were the top's only setup misses on the sixth pass (-31.6 ps in the flow at req_addr,
+# -22.2 at req_op). The lane's outputs had 444 ps or more into the top's E3 registers,
+# ret_data 58.6 ps to its ports, and the hold slack into the lane was 30.8 ps or more at
+# the fast corner. Both lane clock pins are aimed 30 ps after the latest branch, so the
+# lane's own paths between its two clocks keep the timing of its standalone run.
+export BALANCE_BRANCH_SKEW = {block u_lane/clk} 30 {block u_lane/clk_stage} 30
+
 # Hold repair after the tree needs about 3,300 buffers on the second pass: 2,285
 # endpoints, most of them partition outputs into E3 and E7 and the scan ports, which the
 # partitions' views clock ahead of the top's registers. The resizer's default stops at 20%
