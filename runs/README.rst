@@ -391,6 +391,40 @@ estimates.
      - 39c1fe3
      - Seventh pass: both partitions routed to pass 20
 
+   * - bank-group-eighth-pass-eco
+     - lds_bank_group
+     - the fifth pass's route, the timing ECO with its hold pass, fill, GDS, views, sign-off
+     - -3.5
+     - -3.5
+     - +2.2
+     - 0
+     - 28
+     - 2,367.3
+     - c38bf9c
+     - Eighth pass: hold swaps in the routed ECO, the lane's clock aimed late, and the top rebuilt
+   * - lane-eighth-pass-eco
+     - lds_lane
+     - the fourth pass's route, the timing ECO with its hold pass, fill, GDS, views, sign-off
+     - -10.2
+     - -11.6
+     - +6.0
+     - 0
+     - 438
+     - 3,959.4
+     - c38bf9c
+     - Eighth pass: hold swaps in the routed ECO, the lane's clock aimed late, and the top rebuilt
+   * - top-eighth-pass
+     - lds_top
+     - synthesis on the seventh pass's partition views, lane clock pins 30 ps late, 8 threads, detailed route to pass 12, timing ECO with hold pass, fill, GDS, sign-off without bench, coverage, mutants, drc and lvs
+     - -2.2
+     - -3.7
+     - +1.5
+     - 0
+     - 2
+     - 2,929.5
+     - c38bf9c
+     - Eighth pass: hold swaps in the routed ECO, the lane's clock aimed late, and the top rebuilt
+
 Records
 =======
 
@@ -413,5 +447,6 @@ Records
 - Fifth pass: a slew limit at the partitions' pins, and the top rebuilt on the final views
 - Sixth pass: every level rebuilt, 19.5 um channels and closed side margins at the top
 - Seventh pass: both partitions routed to pass 20
+- Eighth pass: hold swaps in the routed ECO, the lane's clock aimed late, and the top rebuilt
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

@@ -12,9 +12,9 @@ lds_bank_group,core_area_um2,10069.9
 lds_bank_group,die_area_um2,10147.5
 lds_bank_group,excepted_endpoints,0
 lds_bank_group,exceptions,4
-lds_bank_group,hold_slack_ns,-0.011066
+lds_bank_group,hold_slack_ns,0.00218
 lds_bank_group,period_ns,1
-lds_bank_group,power_mw,12.2351
+lds_bank_group,power_mw,12.2337
 lds_bank_group,setup_slack_ns,-0.003467
 lds_bank_group,synth_cells,15282
 lds_bank_group,timed_endpoints,8926
@@ -32,10 +32,10 @@ lds_lane,core_area_um2,7027.56
 lds_lane,die_area_um2,7348.32
 lds_lane,excepted_endpoints,0
 lds_lane,exceptions,4
-lds_lane,hold_slack_ns,0.004981
+lds_lane,hold_slack_ns,0.005954
 lds_lane,period_ns,1
-lds_lane,power_mw,12.0176
-lds_lane,setup_slack_ns,-0.011723
+lds_lane,power_mw,12.0168
+lds_lane,setup_slack_ns,-0.010199
 lds_lane,synth_cells,18434
 lds_lane,timed_endpoints,24854
 lds_lane,wire_length_um,329202
@@ -47,16 +47,16 @@ lds_top,bench_idle_start_ns,4011
 lds_top,bench_load_latency,9
 lds_top,bench_permute_issue_cycles,4
 lds_top,bench_wave_issue_cycles,2
-lds_top,cell_area_um2,3016.76
+lds_top,cell_area_um2,2929.53
 lds_top,core_area_um2,61789.5
 lds_top,die_area_um2,61848.4
 lds_top,excepted_endpoints,460
 lds_top,exceptions,12
-lds_top,hold_slack_ns,-0.006546
+lds_top,hold_slack_ns,0.001539
 lds_top,max_delays_ns,1
 lds_top,period_ns,1
-lds_top,power_mw,73.757
-lds_top,setup_slack_ns,-0.036237
+lds_top,power_mw,61.4659
+lds_top,setup_slack_ns,-0.002213
 lds_top,synth_cells,10637
 lds_top,timed_endpoints,28798
-lds_top,wire_length_um,537358
+lds_top,wire_length_um,532517
