@@ -25,7 +25,11 @@ export DIE_AREA = 0 0 218.16 283.5
 export CORE_AREA = 0 0.27 218.16 283.5
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/partitions.tcl
 export MACRO_PLACE_HALO = 0 0
-export MACRO_ROWS_HALO_X = 0.5
+# Rows stop 1 um short of the partitions' east and west edges (0.5 um to the eighth pass).
+# The eighth pass's one short on the top was a clock-tree delay buffer 0.65 um from bank
+# group 2's east edge: its net came down from M7 onto M6 over the group's edge, against
+# the group's VSS pin there (V6 and M6 at 102.86, 79.06 um).
+export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.27
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pins.tcl

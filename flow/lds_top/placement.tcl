@@ -177,11 +177,23 @@ fence south_channel [list [$core xMin] [[partition_box u_bank_group2] yMax] [$co
 # 70 um the fence's 847 cells stood where the gap meets the south channel, which global
 # routing overflowed, so the fence takes the southern 70 um, by the core reset and
 # clock pins at the middle of the south edge.
+#
+# On the top's eighth pass the core synchronizer's flops stood at the fence's southern
+# end, by rst_n, while the other two registers on port paths of clk stood 70 um and more
+# to the north (one in the event counters at the fence's northern end, one in the clock
+# control in the south channel). The tree reached the synchronizer through a leaf with a
+# long input wire, and sign-off read its clock 57.4 ps after the three registers' mean at
+# the slow corner (the limit is 50). So the core synchronizer takes a fence of its own,
+# 4 um tall, just north of this one, beside the event counters. rst_n reaches it through
+# about 75 um more wire, which its own set_max_delay of 1 ns leaves room for.
 set gap_south [[partition_box u_bank_group2] yMin]
 set gap_north [expr {$gap_south + 70 * $dbu}]
-fence ring_gap [list [[partition_box u_bank_group2] xMax] $gap_south \
-  [[partition_box u_bank_group3] xMin] $gap_north] \
-  {u_ring_node u_event_counters u_sync_ring u_sync_core}
+set gap_west [[partition_box u_bank_group2] xMax]
+set gap_east [[partition_box u_bank_group3] xMin]
+fence ring_gap [list $gap_west $gap_south $gap_east $gap_north] \
+  {u_ring_node u_event_counters u_sync_ring}
+fence core_sync [list $gap_west $gap_north $gap_east [expr {$gap_north + 4 * $dbu}]] \
+  {u_sync_core}
 
 # Side margins beside the bank groups
 #
