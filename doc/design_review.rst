@@ -238,7 +238,7 @@ Findings from the runs
      - moderate
      - The margins beside the four groups carry M3 and M5 obstructions and lose their rows, end caps and taps, so those wires take M7 (Specification, Layers). A region adjustment of the global router's capacity was tried first and left the outermost routing column in use. A trial on the partitions' clock-tree views moved the worst setup after the global-route repair from -47.3 to -16.1 ps (flow's estimate).
      - The top's sixth pass (sign-off ``slack``)
-     - open: on the sixth pass every such wire runs on M7 and the worst setup is -36.4 ps at sign-off, on wires over the groups away from the edges; the obstructions left 4 router markers against the groups' corner pins, which the next pass avoids
+     - open: on the sixth pass every such wire runs on M7 and the worst setup is -36.4 ps at sign-off, on wires over the groups away from the edges. With the lane's clock pins aimed 30 ps after the latest branch (eighth pass), the top misses setup by 1.5 ps on 4 request addresses on its ninth pass, and its detailed route ends with no marker (records: Eighth pass, Ninth pass)
 
 Second review of the plan
 =========================

@@ -425,6 +425,18 @@ estimates.
      - c38bf9c
      - Eighth pass: hold swaps in the routed ECO, the lane's clock aimed late, and the top rebuilt
 
+   * - top-ninth-pass
+     - lds_top
+     - synthesis on the eighth pass's partition views, core synchronizer fenced apart, 1 um row halos, 8 threads, detailed route to pass 12, timing ECO with hold pass, fill, GDS, sign-off without bench, coverage and mutants (drc in its own run)
+     - -1.5
+     - -2.6
+     - +6.8
+     - 0
+     - 0
+     - 2,903.8
+     - 405a9b2
+     - Ninth pass: the top rebuilt with the core synchronizer moved and wider row halos
+
 Records
 =======
 
@@ -448,5 +460,6 @@ Records
 - Sixth pass: every level rebuilt, 19.5 um channels and closed side margins at the top
 - Seventh pass: both partitions routed to pass 20
 - Eighth pass: hold swaps in the routed ECO, the lane's clock aimed late, and the top rebuilt
+- Ninth pass: the top rebuilt with the core synchronizer moved and wider row halos
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

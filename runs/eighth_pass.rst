@@ -114,10 +114,10 @@ Top, eighth pass
        registers on port paths
    * - ir
      - open (tool row)
-     - passed
+     - passed, but see below
    * - Power
      - 
-     - 61.5 mW
+     - 61.5 mW, but see below
 
 The port-skew miss is the core reset synchronizer, which the placer left at the
 southern end of the ring-gap fence by ``rst_n`` at (112.86, 5.4) um. The other
@@ -130,6 +130,12 @@ passed). The short is on the net between two of the tree's delay buffers,
 (103.68, 81.81) um, 0.65 um from the group's edge: the net comes down from M7
 onto M6 over the group's edge to reach the buffer.
 
+The ir pass and the power figure do not stand: this run counted the lane with
+no current (its note: "the power of lds_lane is only what Liberty and
+power.macro_mw state"), since the lane's own sign-off was being run again when
+the top's read its reports. The ninth pass, with the lane's 12.02 mW counted,
+reads 73.1 mW and the tool row's drop again.
+
 The eighth pass's top was built on the partition views of the seventh pass,
 before their ECO was run again, and signed off against the new views. A later
 ``signoff run --only drc,lvs`` on it therefore stopped at gds/cells (both
@@ -140,7 +146,7 @@ Release run
 -----------
 
 ``make -j3 signoff`` in a clean clone of c38bf9c, with an empty environment
-but for the tool paths, built every level from the checkout and reached the top's sign-off in about 3 h 25 min, and signed off both partitions (OPEN, as above, with the bank group's ir open
+but for the tool paths, built every level from the checkout and reached the top's sign-off in about 3 h 25 min, and ran sign-off on both partitions (OPEN, as above, with the bank group's ir open
 at the same figures). The top's run reached every check: setup -2.6 ps on 6
 endpoints, hold met, clocks failed on the same port skew (57.2 ps), routing
 showed the same M6 short, ir read 3.81% on VDD and 2.64% on VSS at ``u_lane``

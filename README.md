@@ -9,7 +9,7 @@ It is built in ASAP7 for 1.0 GHz at the slow corner, as four hardened bank
 groups (`lds_bank_group`), one lane partition (`lds_lane`) and the top
 (`lds_top`).
 
-![Routed top, sixth pass: the lane strip between the two rows of bank groups (grey), with the top's own wiring in the 19.5 um channels and the gaps between the groups](runs/images/top_routed_sixth.png)
+![Routed top, ninth pass: the lane strip between the two rows of bank groups (grey), with the top's own wiring in the 19.5 um channels and the gaps between the groups](runs/images/top_routed_ninth.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); the run records are in `runs/`.
@@ -23,8 +23,8 @@ on the partitions' clock-tree views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group -3.5 ps on 1 request input into its E4 data registers (fifth pass, after the timing ECO; SRAM paths are estimates); lane partition -11.7 ps on 2 endpoints into the multi-pass flag (fourth pass); top -36.4 ps on 140 request inputs into the lane's pins (sixth pass, on the partitions' previous passes); flat across the levels -67.8 ps on 84 request addresses into the lane's E0 registers (sixth pass) | bank-group-fifth-pass and lane-fourth-pass, 39c1fe3; top-sixth-pass, c693ea6; flat timing on the sixth pass |
-| Hold at FF | 8 ps uncertainty | bank group -11.1 ps on 3 register-to-SRAM write-data paths (estimate); lane +5.0 ps; top -6.5 ps on 1 endpoint; flat across the levels -11.9 ps on 94, 78 of them inside the lane (sixth pass) | same runs |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group -3.5 ps on 1 request input into its E4 data registers (fifth-pass route with the eighth pass's ECO; SRAM paths are estimates); lane partition -10.2 ps on 2 endpoints into the multi-pass flag (fourth-pass route with the eighth pass's ECO); top -1.5 ps on 4 request addresses into the lane's pins (ninth pass); flat across the levels -55.0 ps on 47 request addresses into the lane's E0 registers (ninth pass) | bank-group-eighth-pass-eco and lane-eighth-pass-eco, c38bf9c; top-ninth-pass, 405a9b2; flat timing on the ninth pass |
+| Hold at FF | 8 ps uncertainty | bank group +2.2 ps (estimate); lane +6.0 ps; top +6.8 ps; flat across the levels -8.8 ps on 32 endpoints inside the lane (ninth pass) | same runs |
 | Ring clock | 100 MHz, asynchronous | constrained; crossings bounded to 1 ns, the ring chains' scan pins on `ring_clk` (early run passes) | `signoff --early` at the top, 2cab81c |
 | Modes | func and shift | both constrained at every level (early runs pass) | `signoff --early`, 2cab81c |
 | Port budgets | request 450 ps in, return 500 ps out, ring 4 ns | in the SDC, held by sign-off's `sdc` check (early run passes) | `signoff --early` at the top, 2cab81c |
@@ -34,10 +34,10 @@ on the partitions' clock-tree views are estimates.
 | Idle power | at most 15% of full load | 7.9% (estimate: clock-tree databases, placement parasitics, typical corner) | idle-power, eb39d48 |
 | SLVT share | at most 28% of cells | bank group 0%, lane 4.4% at placement (first floorplan) | floorplan check, 2861135 |
 | Utilization at placement | 52% bank group, 50% lane | lane 49.6% at 210 x 35 um (56.1% after the tree); bank group 48.0% at 99 x 102.5 um, pending | lane-cts, eb39d48; floorplan check, d5e2108 |
-| Channels between partitions | plain channels at most 12 um | 11.88 um between the columns (plain); 19.5 um beside the lane strip, where the channels hold the top's pipeline registers and root gates (review table) | top floorplan check on top-sixth-pass, c693ea6 |
-| Top outline | 1.3 : 1 | 218.16 x 283.5 um, 1.2995 : 1 | top floorplan check on top-sixth-pass, c693ea6 |
+| Channels between partitions | plain channels at most 12 um | 11.88 um between the columns (plain); 19.5 um beside the lane strip, where the channels hold the top's pipeline registers and root gates (review table) | top floorplan check on top-ninth-pass, 405a9b2 |
+| Top outline | 1.3 : 1 | 218.16 x 283.5 um, 1.2995 : 1 | top floorplan check on top-ninth-pass, 405a9b2 |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions; the top's router has M8 at zero capacity and detailed routing stops at M7; the top's side margins beside the groups carry no M3 or M5 | 0b45a48, c693ea6 |
-| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 1.03% on VSS (7.24 mV at 12.2 mW, fifth pass); lane 0.63% on VDD, 0.55% on VSS (fourth pass); top: the command reads 3.81% at the lane's single node (`tool:` row), and the top's own cells read 1.01% on VDD and 1.09% on VSS (`checks/top_ir.py`, sixth pass) | bank-group-fifth-pass; lane-fourth-pass; top-sixth-pass |
+| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 1.03% on VSS (7.24 mV at 12.2 mW, fifth pass and again after the eighth pass's ECO); lane 0.63% on VDD, 0.55% on VSS (fourth pass); top: the command reads 3.82% at the lane's single node (`tool:` row), and the top's own cells read 1.12% on VDD and 1.05% on VSS (`checks/top_ir.py`, ninth pass) | bank-group-fifth-pass; lane-fourth-pass; top-ninth-pass |
 | Size | about 107,000 placed cells, 64 SRAMs | synthesis 4 x 15,282 + 18,434 + 10,637 cells; 64 SRAMs | bank-group-third-pass, lane-third-pass, top-third-pass |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff --only coverage`, 32c68cf |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 17 of 20; lane partition 29 of 30, 16 of 20 | `signoff --only mutants`, 917cca5 (top) and 7a67e47 (lane) |
@@ -49,52 +49,48 @@ by mode and the flow of every level to GDS. The RTL is frozen from commit
 32c68cf, where the bench reaches 100% of lines and branches at every level;
 one later change, E7 without reset, has its reason in the review table.
 Nothing is signed off. Every level has been taken to GDS and through
-`signoff` (`runs/first_pass.rst` to `runs/seventh_pass.rst`), and each miss
+`signoff` (`runs/first_pass.rst` to `runs/ninth_pass.rst`), and each miss
 stands in `signoff/pending`.
 
-`make -j3 signoff` has not yet finished from a clean checkout in one run. In
-the sixth pass every level was built again from an empty `build/` on a new
-machine: both partitions from bcba3e0 and the top from c693ea6, on the
-partitions' final views. In the seventh pass both partitions were routed again
-to pass 20 (39c1fe3); the top has not yet been rebuilt on their new views. A timing ECO after detailed routing swaps cells on
-failing setup paths, their capturing flops and the drivers of pins over the
-slew limit to a faster threshold voltage, which moves no wire.
+`make -j3 signoff` was run from a clean clone of c38bf9c: it built every level
+to GDS, ran sign-off on both partitions and every check of the top's sign-off
+but drc, which had finished 119 of its 128 windows when the run was stopped, so
+the project's own checks after it did not run (`runs/eighth_pass.rst`). The
+top's ninth pass (405a9b2) was built on the partitions' current views: their
+seventh-pass routes with the eighth pass's timing ECO. The ECO after detailed
+routing swaps cells on failing setup paths, their capturing flops and the
+drivers of pins over the slew limit to a faster threshold voltage, and then
+cells on paths with less than 10 ps of hold slack to a slower one where setup
+keeps 40 ps, which moves no wire.
 
 Open, with the run records and the review table:
 
-- The bank group's fifth pass, routed to pass 20 on the current flow and
-  netlist, misses setup by 3.5 ps on one request input and hold by 11.1 ps
-  on 3 register-to-SRAM paths (an estimate), where the third pass, on an
-  older netlist, met both. Its route leaves 28 markers (2 deck markers, 4
-  shorts in lvs), 18 pins miss the slew limit at SS, two port registers miss
-  the port skew limit and one the clock slew limit, and its drop is 1.03% on
-  VSS against 0.8%. Its utilization is 48.0% against 52%.
-- The lane partition's fourth pass, routed to pass 20, leaves 438 markers (48
-  deck markers, 39 shorts in lvs), most at the east end of the south half,
-  where the request registers and their hold buffers fill 89% of the area,
-  and misses setup by 11.7 ps on the multi-pass flag.
-- The top's sixth pass, with 19.5 um channels, routes with no global-route
-  overflow and 4 router markers, all against the side margins' obstructions,
-  with no short or open. It passes `clocks`, `macros`, `power`, `equiv`,
-  `gatesim` and `crossings`, and its drop over its own cells is 1.09%. It
-  misses setup by 36.4 ps on 140 request inputs into the lane's pins, hold by
-  6.5 ps on one endpoint, and the slew limit on 16 pins at SS.
+- The bank group misses setup by 3.5 ps on one request input and meets hold.
+  Its route leaves 28 markers (2 deck markers, 4 shorts in lvs), 18 pins miss
+  the slew limit at SS, two port registers miss the port skew limit and one
+  the clock slew limit, and its drop is 1.03% on VSS against 0.8%. Its
+  utilization is 48.0% against 52%.
+- The lane partition's route leaves 438 markers (48 deck markers, 39 shorts
+  in lvs), most at the east end of the south half, where the request
+  registers and their hold buffers fill 89% of the area, and it misses setup
+  by 10.2 ps on the multi-pass flag.
+- The top's ninth pass routes with no marker, short or open, passes drc in
+  the deck's sampled windows, `clocks`, `macros`, `power`, `equiv`, `gatesim`
+  and `crossings`, and meets hold. It misses setup by 1.5 ps on 4 request
+  addresses into the lane's pins and the slew limit on 22 pins at SS, one of
+  them the lane's `req_valid` pin. Its lvs traces one short, which lies inside
+  the lane (`req_data[461]` to `req_data[470]`).
 - The top's func constraints cut the scan ports' paths, which the interface
   times in shift only; the scan shift run proves on every level's final
   netlist that no register takes `scan_in` while `scan_en` is low.
-- The top's lvs cannot run on this machine: sign-off's check was killed by
-  the out-of-memory killer at 49 GB in a whole run, and at 45.3 and 45.4 GB
-  when run on its own on the first and third passes, and runs at one thread
-  reached about 37 GB and 43 GB before they were stopped (`tool:` row).
-  The routing check's trace of opens and shorts and each partition's own lvs
-  stand in. The top's drc was last run on its third pass.
 - The top's `ir` figure is the drop at the one node into which the command
   puts the lane partition's whole current (`tool:` row). The project's own
   check over the top's own cells stands in (`make top-ir`).
-- The clock report fails: the SRAM clock pins of groups 1 to 3 lie 57 to
-  62 ps after the block's mean, and the bank group's own SRAM pins 53 ps
-  after its mean, against 50 ps. Flat timing fails by 67.8 ps on request
-  addresses into the lane's E0 registers, and by 11.9 ps of hold.
+- The clock report fails: the SRAM clock pins of groups 0, 2 and 3 lie 50.1
+  to 57.9 ps after the block's mean, and the bank group's own SRAM pins
+  52.8 ps after its mean, against 50 ps. Flat timing fails by 55.0 ps on
+  request addresses into the lane's E0 registers, and by 8.8 ps of hold inside
+  the lane.
 
 The project's own checks are in `checks/` (`doc/checks.rst`): the four-state
 reset run, the scan shift run of every chain, the clock report, flat timing
