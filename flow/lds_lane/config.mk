@@ -28,15 +28,19 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 
 # Global placement sees a screen at 50% over the south band, the rows within 8.6 um of
-# the south edge, and detailed placement no longer does (place_screen.tcl). On a trial
+# the south edge, and detailed placement no longer does (flow/common/place_screen.tcl).
+# The request data, address and return registers sit beside their pins there, and global
+# placement had packed 81% of the area between x = 140 and 209 um and y = 0.5 and
+# 10.5 um with cells, against 33% just north of it; the hold buffers for the request
+# inputs then took it to 95%, where detailed routing left its markers. On a trial
 # from the release build's floorplan, the band's east end (x = 140 to 209 um) held 51% of
 # cell area after global placement instead of 81%, and 69% after the clock tree instead
 # of 95%; setup after the tree went from -0.14 to +0.26 ps and hold from -22.6 to
 # -5.2 ps (runs, Tenth pass).
-export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_screen.tcl
-export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_screen_off.tcl
-export LANE_SCREEN_DENSITY = 50
-export LANE_SCREEN_BOXES = {0.864 0.54 209.088 9.18}
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_screen.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_screen_off.tcl
+export PLACE_SCREEN_DENSITY = 50
+export PLACE_SCREEN_BOXES = {0.864 0.54 209.088 9.18}
 
 # Clock tree
 #
