@@ -89,6 +89,11 @@ export BALANCE_BRANCH_SKEW = {block u_lane/clk} 30 {block u_lane/clk_stage} 30
 # of the instances (RSZ-0060).
 export HOLD_BUFFER_PERCENT = 30
 
+# Repair holds each slew to 90% of its limit. Sign-off's extraction read up to 341 ps at
+# SS where the flow's had met the library's 320 ps after repair and the routed ECO (21
+# pins on the ninth pass, worst u_request_pipe2.xbar_req_data[162]/D), about 7% more.
+export SLEW_MARGIN = 10
+
 # Scan chains of the top's own flops: 64 to 85 on clk, 86 and 87 on ring_clk
 export SCAN_DOMAINS = clk 64 85 ring_clk 86 87
 
