@@ -36,19 +36,6 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.62
 
-# Global placement sees a screen at 50% over the band's lowest rows, within 8 um of the
-# south edge, and detailed placement no longer does (flow/common/place_screen.tcl). The
-# request registers and their port buffers sit beside their pins there: after the clock
-# tree the lowest 4 um of the band held 96% of cell area (45% flops, 23% hold buffers,
-# 18% port buffers), against 52% to 58% in its upper half (release build of 1895b92),
-# and detailed routing left its last markers just above them. A trial with the screen
-# read 62% and 49% in the lowest 4 and 8 um and 71% at most above, with setup +0.22 ps
-# and hold +9.9 ps after the tree, from +0.03 and +1.4 (runs, Tenth pass).
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_screen.tcl
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_screen_off.tcl
-export PLACE_SCREEN_DENSITY = 50
-export PLACE_SCREEN_BOXES = {0.009 0.54 98.991 8.5}
-
 # Clock tree
 #
 # Leaves of at most 20 flops within 20 um. The tree builder's own choice (30 flops within
