@@ -62,10 +62,29 @@ foreach iterm [$lane getITerms] {
       lappend others $other
     }
   }
-  if {[llength $others] != 1} {
-    continue
+  # A lane input whose port net also feeds the top's own logic (req_valid, which the
+  # top's beat counter reads) keeps its port buffer free for repair, which sizes it for
+  # both loads; only the buffer below the lane's pin is added and held. On the ninth
+  # pass repair left such a net's last wire over the group to the lane's pin, and
+  # sign-off read 125.7 ps of slew there against the view's 100 ps.
+  set shared 0
+  if {[llength $others] == 1} {
+    set port_buffer [[lindex $others 0] getInst]
+  } else {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set port_buffer ""
+    foreach other $others {
+      if {[$other isOutputSignal]} {
+        set port_buffer [$other getInst]
+      }
+    }
+    if {$port_buffer eq ""} {
+      continue
+    }
+    set shared 1
   }
-  set port_buffer [[lindex $others 0] getInst]
   if {![string match BUF* [[$port_buffer getMaster] getName]]
       || [lindex [$port_buffer getLocation] 1] >= $band_top
       || ![at_port $port_buffer]} {
@@ -82,7 +101,9 @@ foreach iterm [$lane getITerms] {
   # the port buffer's input and drives that wire itself.
   set input [$iterm isInputSignal]
   if {$input} {
-    $port_buffer swapMaster $strong
+    if {!$shared} {
+      $port_buffer swapMaster $strong
+    }
     set name lane_in_buffer_$input_buffers
     set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavor]
     incr input_buffers
@@ -98,7 +119,11 @@ foreach iterm [$lane getITerms] {
     $iterm connect $wire
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $wire
-    lappend untouched $port_buffer $net
+    if {$shared} {
+      lappend untouched $wire
+    } else {
+      lappend untouched $port_buffer $net
+    }
   } else {
     [lindex $others 0] disconnect
     [lindex $others 0] connect $wire
