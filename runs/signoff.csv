@@ -27,18 +27,18 @@ lds_lane,bench_idle_start_ns,4011
 lds_lane,bench_load_latency,9
 lds_lane,bench_permute_issue_cycles,4
 lds_lane,bench_wave_issue_cycles,2
-lds_lane,cell_area_um2,3959.42
+lds_lane,cell_area_um2,3988.91
 lds_lane,core_area_um2,7027.56
 lds_lane,die_area_um2,7348.32
 lds_lane,excepted_endpoints,0
 lds_lane,exceptions,4
-lds_lane,hold_slack_ns,0.005954
+lds_lane,hold_slack_ns,0.000528
 lds_lane,period_ns,1
-lds_lane,power_mw,12.0168
-lds_lane,setup_slack_ns,-0.010199
+lds_lane,power_mw,11.8674
+lds_lane,setup_slack_ns,0.000172
 lds_lane,synth_cells,18434
 lds_lane,timed_endpoints,24854
-lds_lane,wire_length_um,329202
+lds_lane,wire_length_um,319180
 lds_top,bench_busy_end_ns,2119
 lds_top,bench_busy_start_ns,71
 lds_top,bench_cycles,6027
