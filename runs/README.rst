@@ -436,6 +436,39 @@ estimates.
      - 2,903.8
      - 405a9b2
      - Ninth pass: the top rebuilt with the core synchronizer moved and wider row halos
+   * - lane-screen-trial
+     - lds_lane
+     - placement, clock tree and global route with the south band's density screen (trial from the release build's floorplan)
+     - -11.1
+     - -19.1
+     - +9.9
+     - 0
+     -
+     - 3,955 (56%)
+     - 1895b92
+     - Tenth pass: density screens at the lane's pin edge, and a release build
+   * - bank-group-screen-trial
+     - lds_bank_group
+     - placement, clock tree and global route with a density screen over the band's lowest 8 um (trial); the global-route repair stopped on GRT-0228, and with buffer removal skipped (not committed) it ended as shown
+     - -87.3
+     - -263.1
+     - -12.6
+     - 2
+     -
+     -
+     - 9d9a3fa
+     - Tenth pass: density screens at the lane's pin edge, and a release build
+   * - lane-tenth-pass
+     - lds_lane
+     - release build from an empty folder: south band screened in global placement, detailed route to pass 16, timing ECO, fill, GDS, views, sign-off
+     - +0.17
+     - 0
+     - +0.53
+     - 0
+     - 0
+     - 3,988.9
+     - 9d9a3fa (lane files as at 7ebb354)
+     - Tenth pass: density screens at the lane's pin edge, and a release build
 
 Records
 =======
@@ -461,5 +494,6 @@ Records
 - Seventh pass: both partitions routed to pass 20
 - Eighth pass: hold swaps in the routed ECO, the lane's clock aimed late, and the top rebuilt
 - Ninth pass: the top rebuilt with the core synchronizer moved and wider row halos
+- Tenth pass: density screens at the lane's pin edge, and a release build
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

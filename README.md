@@ -23,8 +23,8 @@ on the partitions' clock-tree views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group -3.5 ps on 1 request input into its E4 data registers (fifth-pass route with the eighth pass's ECO; SRAM paths are estimates); lane partition -10.2 ps on 2 endpoints into the multi-pass flag (fourth-pass route with the eighth pass's ECO); top -1.5 ps on 4 request addresses into the lane's pins (ninth pass); flat across the levels -55.0 ps on 47 request addresses into the lane's E0 registers (ninth pass) | bank-group-eighth-pass-eco and lane-eighth-pass-eco, c38bf9c; top-ninth-pass, 405a9b2; flat timing on the ninth pass |
-| Hold at FF | 8 ps uncertainty | bank group +2.2 ps (estimate); lane +6.0 ps; top +6.8 ps; flat across the levels -8.8 ps on 32 endpoints inside the lane (ninth pass) | same runs |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group -3.5 ps on 1 request input into its E4 data registers (fifth-pass route with the eighth pass's ECO; SRAM paths are estimates); lane partition +0.17 ps (tenth pass); top -1.5 ps on 4 request addresses into the lane's pins (ninth pass); flat across the levels -55.0 ps on 47 request addresses into the lane's E0 registers (ninth pass) | bank-group-eighth-pass-eco, c38bf9c; lane-tenth-pass, 9d9a3fa; top-ninth-pass, 405a9b2; flat timing on the ninth pass |
+| Hold at FF | 8 ps uncertainty | bank group +2.2 ps (estimate); lane +0.53 ps (tenth pass); top +6.8 ps; flat across the levels -8.8 ps on 32 endpoints inside the lane (ninth pass) | same runs |
 | Ring clock | 100 MHz, asynchronous | constrained; crossings bounded to 1 ns, the ring chains' scan pins on `ring_clk` (early run passes) | `signoff --early` at the top, 2cab81c |
 | Modes | func and shift | both constrained at every level (early runs pass) | `signoff --early`, 2cab81c |
 | Port budgets | request 450 ps in, return 500 ps out, ring 4 ns | in the SDC, held by sign-off's `sdc` check (early run passes) | `signoff --early` at the top, 2cab81c |
@@ -37,7 +37,7 @@ on the partitions' clock-tree views are estimates.
 | Channels between partitions | plain channels at most 12 um | 11.88 um between the columns (plain); 19.5 um beside the lane strip, where the channels hold the top's pipeline registers and root gates (review table) | top floorplan check on top-ninth-pass, 405a9b2 |
 | Top outline | 1.3 : 1 | 218.16 x 283.5 um, 1.2995 : 1 | top floorplan check on top-ninth-pass, 405a9b2 |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions; the top's router has M8 at zero capacity and detailed routing stops at M7; the top's side margins beside the groups carry no M3 or M5 | 0b45a48, c693ea6 |
-| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 1.03% on VSS (7.24 mV at 12.2 mW, fifth pass and again after the eighth pass's ECO); lane 0.63% on VDD, 0.55% on VSS (fourth pass); top: the command reads 3.82% at the lane's single node (`tool:` row), and the top's own cells read 1.12% on VDD and 1.05% on VSS (`checks/top_ir.py`, ninth pass) | bank-group-fifth-pass; lane-fourth-pass; top-ninth-pass |
+| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 1.03% on VSS (7.24 mV at 12.2 mW, fifth pass and again after the eighth pass's ECO); lane 0.55% (tenth pass); top: the command reads 3.82% at the lane's single node (`tool:` row), and the top's own cells read 1.12% on VDD and 1.05% on VSS (`checks/top_ir.py`, ninth pass) | bank-group-fifth-pass; lane-tenth-pass; top-ninth-pass |
 | Size | about 107,000 placed cells, 64 SRAMs | synthesis 4 x 15,282 + 18,434 + 10,637 cells; 64 SRAMs | bank-group-third-pass, lane-third-pass, top-third-pass |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff --only coverage`, 32c68cf |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 17 of 20; lane partition 29 of 30, 16 of 20 | `signoff --only mutants`, 917cca5 (top) and 7a67e47 (lane) |
@@ -70,10 +70,13 @@ Open, with the run records and the review table:
   the slew limit at SS, two port registers miss the port skew limit and one
   the clock slew limit, and its drop is 1.03% on VSS against 0.8%. Its
   utilization is 48.0% against 52%.
-- The lane partition's route leaves 438 markers (48 deck markers, 39 shorts
-  in lvs), most at the east end of the south half, where the request
-  registers and their hold buffers fill 89% of the area, and it misses setup
-  by 10.2 ps on the multi-pass flag.
+- The lane partition's tenth pass, with a density screen over its south band
+  in global placement, routes with no marker, passes lvs and drc in the
+  deck's sampled windows, and meets setup (+0.17 ps) and hold (+0.53 ps).
+  12 pins miss the slew limit at SS (the inputs of `scan_out` port buffers
+  the worst), and one register, `u_broadcast_g13.xbar_req_bank_lane[7]`,
+  misses the port skew limit (63.5 ps) and the clock slew limit (102.4 ps at
+  TT).
 - The top's ninth pass routes with no marker, short or open, passes drc in
   the deck's sampled windows, `clocks`, `macros`, `power`, `equiv`, `gatesim`
   and `crossings`, and meets hold. It misses setup by 1.5 ps on 4 request
