@@ -469,6 +469,17 @@ estimates.
      - 3,988.9
      - 9d9a3fa (lane files as at 7ebb354)
      - Tenth pass: density screens at the lane's pin edge, and a release build
+   * - top-tenth-pass
+     - lds_top
+     - release build on the partitions' tenth-pass views: slew margin 10%, req_valid buffered below the strip, port stubs held before global routing; 8 threads, detailed route to pass 7 (0 markers), timing ECO with hold pass, fill, GDS, sign-off without drc (drc in its own run)
+     - +16.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 2,896.5
+     - 0190927
+     - Tenth pass: density screens at the lane's pin edge, and a release build
 
 Records
 =======

@@ -152,3 +152,84 @@ worse than alone; the flow's hold margin is 10 ps.
 The register with the port skew and clock slew misses,
 ``u_broadcast_g13.xbar_req_bank_lane[7]``, takes its clock 63.5 ps after the
 mean of the port registers. Its leaf was not traced in this pass.
+
+Bank group
+----------
+
+Built again from an empty folder with the files of eb9614c (no screen), at 4
+threads and 7 at detailed routing, beside the lane's route. Its detailed route
+ran to pass 20 in 2 h 8 min and gave the fifth pass's counts again (177, 139,
+120, 98, 54, 54, 65, 28, 28, 28 after passes 11 to 20); the routed ECO went
+from -60.5 to +10.5 ps of setup in the flow's extraction. ``signoff run
+signoff/lds_bank_group.toml -j 4``: SIGNOFF OPEN, with routing (28 markers, 8
+shorts in the trace), drc, lvs (4 shorts), slack (-3.5 ps at SS on
+``xbar_req_data[307]`` into ``data_q[307]``), clocks (port skew 77.6 ps on
+``row_q[60]``, clock slew 107.5 ps on ``row_q[48]``), electrical (18, 27 and
+44 pins over the slew limit at SS, TT and FF) and ir on their pending rows,
+each figure as on the fifth pass. Most of the routing markers and shorts lie
+at x = 43 to 57 um and y = 2 to 12 um, in the band's lowest rows.
+
+Top
+---
+
+.. image:: images/top_routed_tenth.png
+   :width: 60%
+
+Built by ``make -f flow/flow.mk final-top`` at 7ebb354 on both partitions'
+tenth-pass views, at 8 threads. Its global-route repair stopped once on
+``RSZ-3009``: the hold repair tried to put a buffer on the stub from the port
+``req_addr[125]`` to its held port buffer, which has no other load. The stubs
+of every such input (811) are now held before global routing (0190927), and
+the top was built again from its clock-tree database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Ninth pass
+     - Tenth pass
+   * - Lane inputs and outputs buffered below the strip
+     -
+     - 812 and 538 (``req_valid`` among the inputs)
+   * - Global route: overflow; setup and hold after its repair
+     - 0
+     - 0; +6.0, +8.7 ps (517 hold buffers)
+   * - Detailed route, markers after each pass
+     - 6,976, 1,072, 674, 81, 8, 8, 0
+     - 7,260, 1,075, 729, 29, 6, 6, 1, 0 (23 min 34 s)
+   * - Routed ECO (flow's extraction): setup and hold after
+     - -9.5, +0.8 ps
+     - +10.2, +8.2 ps (2 swaps for setup, 133 to slower flavours for hold;
+       45 pins over the slew limit, none with a driver it could swap)
+   * - Sign-off setup at SS, hold at FF
+     - -1.5 ps on 4, +6.8 ps
+     - +16.0 ps, +4.0 ps: ``slack`` passes
+   * - lvs
+     - 1 short, inside the lane
+     - passes
+   * - Pins over the slew limit at SS
+     - 22 (21 over 320 ps, and the lane's ``req_valid`` pin)
+     - 45, all top register data pins on nets that lane outputs drive
+       (worst ``u_request_pipe2.xbar_req_data[165]/D``, 336.5 ps);
+       ``req_valid`` passes
+   * - Port skew of ``clk`` at SS
+     - passes
+     - 61.9 ps on 2 of its 3 port registers (``u_sync_core.q`` at 716.7 ps
+       against their mean of 654.7 ps)
+   * - ir (sign-off, ``tool:`` row)
+     - 3.82% on VDD, 2.64% on VSS at ``u_lane``
+     - 3.77% and 2.61% at ``u_lane``, with signoff 1.6d
+   * - Power (the partitions with their own runs' figures), cell area
+     - 73.1 mW, 2,903.8 um2
+     - 73.0 mW, 2,896.5 um2
+
+``signoff run signoff/lds_top.toml -j 6 --record --only`` every check but
+drc (drc in a run of its own at 3 threads): ``slack`` and ``lvs`` pass and
+their rows were removed; ``electrical``, ``ir`` and ``levels`` are open on
+their rows; ``clocks`` fails on the port skew above, which now has a row of
+its own. The slew misses were not traced pin by pin. All 45 are top register
+data pins on nets that lane outputs drive (the routed ECO's list), the worst
+in ``u_request_pipe2`` and ``u_request_pipe0``: group 2's registers take their
+bits over the strip, where the top has only M7 and no row, but group 0's stand
+just north of the lane's pins, so the lane's own output drivers are the first
+suspect. The slew margin in the top's repair did not reach them.

@@ -9,7 +9,7 @@ It is built in ASAP7 for 1.0 GHz at the slow corner, as four hardened bank
 groups (`lds_bank_group`), one lane partition (`lds_lane`) and the top
 (`lds_top`).
 
-![Routed top, ninth pass: the lane strip between the two rows of bank groups (grey), with the top's own wiring in the 19.5 um channels and the gaps between the groups](runs/images/top_routed_ninth.png)
+![Routed top, tenth pass: the lane strip between the two rows of bank groups (grey), with the top's own wiring in the 19.5 um channels and the gaps between the groups](runs/images/top_routed_tenth.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); the run records are in `runs/`.
@@ -23,8 +23,8 @@ on the partitions' clock-tree views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group -3.5 ps on 1 request input into its E4 data registers (fifth-pass route with the eighth pass's ECO; SRAM paths are estimates); lane partition +0.17 ps (tenth pass); top -1.5 ps on 4 request addresses into the lane's pins (ninth pass); flat across the levels -55.0 ps on 47 request addresses into the lane's E0 registers (ninth pass) | bank-group-eighth-pass-eco, c38bf9c; lane-tenth-pass, 9d9a3fa; top-ninth-pass, 405a9b2; flat timing on the ninth pass |
-| Hold at FF | 8 ps uncertainty | bank group +2.2 ps (estimate); lane +0.53 ps (tenth pass); top +6.8 ps; flat across the levels -8.8 ps on 32 endpoints inside the lane (ninth pass) | same runs |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group -3.5 ps on 1 request input into its E4 data registers (fifth-pass route with the eighth pass's ECO; SRAM paths are estimates); lane partition +0.17 ps (tenth pass); top +16.0 ps (tenth pass); flat across the levels -55.0 ps on 47 request addresses into the lane's E0 registers (ninth pass) | bank-group-eighth-pass-eco, c38bf9c (rebuilt with the same figures in the release build of 9d9a3fa); lane-tenth-pass, 9d9a3fa; top-tenth-pass, 0190927; flat timing on the ninth pass |
+| Hold at FF | 8 ps uncertainty | bank group +2.2 ps (estimate); lane +0.53 ps (tenth pass); top +4.0 ps (tenth pass); flat across the levels -8.8 ps on 32 endpoints inside the lane (ninth pass) | same runs |
 | Ring clock | 100 MHz, asynchronous | constrained; crossings bounded to 1 ns, the ring chains' scan pins on `ring_clk` (early run passes) | `signoff --early` at the top, 2cab81c |
 | Modes | func and shift | both constrained at every level (early runs pass) | `signoff --early`, 2cab81c |
 | Port budgets | request 450 ps in, return 500 ps out, ring 4 ns | in the SDC, held by sign-off's `sdc` check (early run passes) | `signoff --early` at the top, 2cab81c |
@@ -37,7 +37,7 @@ on the partitions' clock-tree views are estimates.
 | Channels between partitions | plain channels at most 12 um | 11.88 um between the columns (plain); 19.5 um beside the lane strip, where the channels hold the top's pipeline registers and root gates (review table) | top floorplan check on top-ninth-pass, 405a9b2 |
 | Top outline | 1.3 : 1 | 218.16 x 283.5 um, 1.2995 : 1 | top floorplan check on top-ninth-pass, 405a9b2 |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions; the top's router has M8 at zero capacity and detailed routing stops at M7; the top's side margins beside the groups carry no M3 or M5 | 0b45a48, c693ea6 |
-| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 1.03% on VSS (7.24 mV at 12.2 mW, fifth pass and again after the eighth pass's ECO); lane 0.55% (tenth pass); top: the command reads 3.82% at the lane's single node (`tool:` row), and the top's own cells read 1.12% on VDD and 1.05% on VSS (`checks/top_ir.py`, ninth pass) | bank-group-fifth-pass; lane-tenth-pass; top-ninth-pass |
+| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 1.03% on VSS (7.24 mV at 12.2 mW, fifth pass and again after the eighth pass's ECO); lane 0.55% (tenth pass); top: the command reads 3.77% at the lane's single node (`tool:` row, tenth pass), and the top's own cells read 1.12% on VDD and 1.05% on VSS (`checks/top_ir.py`, ninth pass) | bank-group-fifth-pass; lane-tenth-pass; top-tenth-pass and top-ninth-pass |
 | Size | about 107,000 placed cells, 64 SRAMs | synthesis 4 x 15,282 + 18,434 + 10,637 cells; 64 SRAMs | bank-group-third-pass, lane-third-pass, top-third-pass |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff --only coverage`, 32c68cf |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 17 of 20; lane partition 29 of 30, 16 of 20 | `signoff --only mutants`, 917cca5 (top) and 7a67e47 (lane) |
@@ -49,19 +49,20 @@ by mode and the flow of every level to GDS. The RTL is frozen from commit
 32c68cf, where the bench reaches 100% of lines and branches at every level;
 one later change, E7 without reset, has its reason in the review table.
 Nothing is signed off. Every level has been taken to GDS and through
-`signoff` (`runs/first_pass.rst` to `runs/ninth_pass.rst`), and each miss
+`signoff` (`runs/first_pass.rst` to `runs/tenth_pass.rst`), and each miss
 stands in `signoff/pending`.
 
-`make -j3 signoff` was run from a clean clone of c38bf9c: it built every level
-to GDS, ran sign-off on both partitions and every check of the top's sign-off
-but drc, which had finished 119 of its 128 windows when the run was stopped, so
-the project's own checks after it did not run (`runs/eighth_pass.rst`). The
-top's ninth pass (405a9b2) was built on the partitions' current views: their
-seventh-pass routes with the eighth pass's timing ECO. The ECO after detailed
-routing swaps cells on failing setup paths, their capturing flops and the
-drivers of pins over the slew limit to a faster threshold voltage, and then
-cells on paths with less than 10 ps of hold slack to a slower one where setup
-keeps 40 ps, which moves no wire.
+The tenth pass (`runs/tenth_pass.rst`) rebuilt every level from an empty
+build folder in a clean clone, through the steps of `make -j3 signoff`: the
+clone began at 9d9a3fa and was advanced, with changes to the top's and the
+bank group's files only, to 0190927 before the top's global route; the bank
+group was rebuilt from empty after its trial screen was taken out, and the top
+from its clock tree after a repair stop. Each level's sign-off ran on that
+build; the project's own checks after it are listed below with their state.
+The ECO after detailed routing swaps cells on failing setup paths, their
+capturing flops and the drivers of pins over the slew limit to a faster
+threshold voltage, and then cells on paths with less than 10 ps of hold slack
+to a slower one where setup keeps 40 ps, which moves no wire.
 
 Open, with the run records and the review table:
 
@@ -77,12 +78,11 @@ Open, with the run records and the review table:
   the worst), and one register, `u_broadcast_g13.xbar_req_bank_lane[7]`,
   misses the port skew limit (63.5 ps) and the clock slew limit (102.4 ps at
   TT).
-- The top's ninth pass routes with no marker, short or open, passes drc in
-  the deck's sampled windows, `clocks`, `macros`, `power`, `equiv`, `gatesim`
-  and `crossings`, and meets hold. It misses setup by 1.5 ps on 4 request
-  addresses into the lane's pins and the slew limit on 22 pins at SS, one of
-  them the lane's `req_valid` pin. Its lvs traces one short, which lies inside
-  the lane (`req_data[461]` to `req_data[470]`).
+- The top's tenth pass routes with no marker, meets setup (+16.0 ps) and
+  hold (+4.0 ps), and passes lvs, `macros`, `power`, `equiv`, `gatesim` and
+  `crossings`. 45 pins miss the slew limit at SS, all top register data pins
+  on nets that lane outputs drive, and the core reset synchronizer's register
+  misses the port skew limit by 11.9 ps (it passed on the ninth pass).
 - The top's func constraints cut the scan ports' paths, which the interface
   times in shift only; the scan shift run proves on every level's final
   netlist that no register takes `scan_in` while `scan_en` is low.
