@@ -233,3 +233,46 @@ in ``u_request_pipe2`` and ``u_request_pipe0``: group 2's registers take their
 bits over the strip, where the top has only M7 and no row, but group 0's stand
 just north of the lane's pins, so the lane's own output drivers are the first
 suspect. The slew margin in the top's repair did not reach them.
+
+The project's own checks
+------------------------
+
+Run by ``make checks scan-shift-final clock-report flat-timing`` on the
+release build (``make`` stopped at the clock report's failure, so flat timing
+was started again on its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Tenth pass
+   * - Four-state reset run and its failing runs
+     - passes; the planted faults fail as they must
+   * - Idle power (final databases, typical corner, SRAMs left out of the
+       ratio)
+     - passes: 7.8% of busy standard-cell power (90.5 mW busy, 7.0 mW idle;
+       the lane 11.4%, the top's own cells 23.9%, each bank group 0.2%)
+   * - Top IR drop over the top's own cells
+     - passes: 1.13% on VDD at ``delaybuf_13_clk``, 1.05% on VSS, against
+       2.2%
+   * - Scan shift of every chain on the final netlists
+     - passes at every level
+   * - Clock report (routed databases, SS)
+     - fails: SRAM clock pins of groups 0, 1 and 2 at +51.3, +54.1 and
+       +50.2 ps from the block's mean (721.9 ps), the lane's ``clk_stage``
+       gate ``_18207_`` at +50.3 ps, and the bank group's own SRAM pins at
+       +52.8 ps from its mean, against 50 ps
+   * - Flat timing across the levels (sign-off netlists and SPEF)
+     - fails: setup -39.0 ps at SS in func on 40 endpoints (TNS -381.7 ps),
+       request addresses into the lane's E0 registers, worst
+       ``req_addr[248]`` to ``e0_multi_pass`` (-55.0 ps on 47 on the ninth
+       pass); hold -1.2 ps at FF on 2 endpoints, bank group 2's return data
+       into ``u_return_pipe_g23`` (-8.8 ps on 32 inside the lane on the ninth
+       pass), and -1.0 ps in shift on 1
+
+The lane alone meets setup on its flag (+0.17 ps against its port budget),
+and the top's sign-off, which reads the lane through its timing view, meets
+setup everywhere (+16.0 ps at worst), yet flat timing misses the same
+request-address paths by 39.0 ps: the view and the flat netlists differ by at
+least 55 ps there, as they did on the ninth pass. That difference was not
+traced in this pass.

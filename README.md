@@ -23,21 +23,21 @@ on the partitions' clock-tree views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group -3.5 ps on 1 request input into its E4 data registers (fifth-pass route with the eighth pass's ECO; SRAM paths are estimates); lane partition +0.17 ps (tenth pass); top +16.0 ps (tenth pass); flat across the levels -55.0 ps on 47 request addresses into the lane's E0 registers (ninth pass) | bank-group-eighth-pass-eco, c38bf9c (rebuilt with the same figures in the release build of 9d9a3fa); lane-tenth-pass, 9d9a3fa; top-tenth-pass, 0190927; flat timing on the ninth pass |
-| Hold at FF | 8 ps uncertainty | bank group +2.2 ps (estimate); lane +0.53 ps (tenth pass); top +4.0 ps (tenth pass); flat across the levels -8.8 ps on 32 endpoints inside the lane (ninth pass) | same runs |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group -3.5 ps on 1 request input into its E4 data registers (fifth-pass route with the eighth pass's ECO; SRAM paths are estimates); lane partition +0.17 ps (tenth pass); top +16.0 ps (tenth pass); flat across the levels -39.0 ps on 40 request addresses into the lane's E0 registers (tenth pass) | bank-group-eighth-pass-eco, c38bf9c (rebuilt with the same figures in the release build of 9d9a3fa); lane-tenth-pass, 9d9a3fa; top-tenth-pass, 0190927; flat timing on the tenth pass |
+| Hold at FF | 8 ps uncertainty | bank group +2.2 ps (estimate); lane +0.53 ps (tenth pass); top +4.0 ps (tenth pass); flat across the levels -1.2 ps on 2 return paths into the top's registers (tenth pass) | same runs |
 | Ring clock | 100 MHz, asynchronous | constrained; crossings bounded to 1 ns, the ring chains' scan pins on `ring_clk` (early run passes) | `signoff --early` at the top, 2cab81c |
 | Modes | func and shift | both constrained at every level (early runs pass) | `signoff --early`, 2cab81c |
 | Port budgets | request 450 ps in, return 500 ps out, ring 4 ns | in the SDC, held by sign-off's `sdc` check (early run passes) | `signoff --early` at the top, 2cab81c |
 | Load latency, conflict-free | at most 12 cycles | 9 | bench `+test=workload`, 917cca5 |
 | Conflict-free wave32 issue | at most 2.0 cycles | 2.0 | bench `+test=workload`, 917cca5 |
 | Permute issue | at most 4.0 cycles | 4.0 | bench `+test=workload`, 917cca5 |
-| Idle power | at most 15% of full load | 7.9% (estimate: clock-tree databases, placement parasitics, typical corner) | idle-power, eb39d48 |
+| Idle power | at most 15% of full load | 7.8% of standard-cell power on the final databases at the typical corner, SRAMs left out of the ratio (`make checks`) | tenth pass, 0190927 |
 | SLVT share | at most 28% of cells | bank group 0%, lane 4.4% at placement (first floorplan) | floorplan check, 2861135 |
 | Utilization at placement | 52% bank group, 50% lane | lane 49.6% at 210 x 35 um (56.1% after the tree); bank group 48.0% at 99 x 102.5 um, pending | lane-cts, eb39d48; floorplan check, d5e2108 |
 | Channels between partitions | plain channels at most 12 um | 11.88 um between the columns (plain); 19.5 um beside the lane strip, where the channels hold the top's pipeline registers and root gates (review table) | top floorplan check on top-ninth-pass, 405a9b2 |
 | Top outline | 1.3 : 1 | 218.16 x 283.5 um, 1.2995 : 1 | top floorplan check on top-ninth-pass, 405a9b2 |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions; the top's router has M8 at zero capacity and detailed routing stops at M7; the top's side margins beside the groups carry no M3 or M5 | 0b45a48, c693ea6 |
-| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 1.03% on VSS (7.24 mV at 12.2 mW, fifth pass and again after the eighth pass's ECO); lane 0.55% (tenth pass); top: the command reads 3.77% at the lane's single node (`tool:` row, tenth pass), and the top's own cells read 1.12% on VDD and 1.05% on VSS (`checks/top_ir.py`, ninth pass) | bank-group-fifth-pass; lane-tenth-pass; top-tenth-pass and top-ninth-pass |
+| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 1.03% on VSS (7.24 mV at 12.2 mW, fifth pass and again after the eighth pass's ECO); lane 0.55% (tenth pass); top: the command reads 3.77% at the lane's single node (`tool:` row, tenth pass), and the top's own cells read 1.13% on VDD and 1.05% on VSS (`checks/top_ir.py`, tenth pass) | bank-group-fifth-pass; lane-tenth-pass; top-tenth-pass |
 | Size | about 107,000 placed cells, 64 SRAMs | synthesis 4 x 15,282 + 18,434 + 10,637 cells; 64 SRAMs | bank-group-third-pass, lane-third-pass, top-third-pass |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff --only coverage`, 32c68cf |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 17 of 20; lane partition 29 of 30, 16 of 20 | `signoff --only mutants`, 917cca5 (top) and 7a67e47 (lane) |
@@ -89,11 +89,12 @@ Open, with the run records and the review table:
 - The top's `ir` figure is the drop at the one node into which the command
   puts the lane partition's whole current (`tool:` row). The project's own
   check over the top's own cells stands in (`make top-ir`).
-- The clock report fails: the SRAM clock pins of groups 0, 2 and 3 lie 50.1
-  to 57.9 ps after the block's mean, and the bank group's own SRAM pins
-  52.8 ps after its mean, against 50 ps. Flat timing fails by 55.0 ps on
-  request addresses into the lane's E0 registers, and by 8.8 ps of hold inside
-  the lane.
+- The clock report fails on the tenth pass: the SRAM clock pins of groups 0,
+  1 and 2 lie 50.2 to 54.1 ps after the block's mean, the lane's `clk_stage`
+  gate 50.3 ps, and the bank group's own SRAM pins 52.8 ps after its mean,
+  against 50 ps. Flat timing fails by 39.0 ps of setup on
+  40 request addresses into the lane's E0 registers, and by 1.2 ps of hold on
+  2 return paths from bank group 2 into the top's registers (tenth pass).
 
 The project's own checks are in `checks/` (`doc/checks.rst`): the four-state
 reset run, the scan shift run of every chain, the clock report, flat timing
