@@ -216,6 +216,10 @@ the top was built again from its clock-tree database.
      - passes
      - 61.9 ps on 2 of its 3 port registers (``u_sync_core.q`` at 716.7 ps
        against their mean of 654.7 ps)
+   * - drc in the deck's 128 sampled windows (of 638)
+     - passes
+     - passes (107,886 markers in 19 rules that stock blocks break too, not
+       judged)
    * - ir (sign-off, ``tool:`` row)
      - 3.82% on VDD, 2.64% on VSS at ``u_lane``
      - 3.77% and 2.61% at ``u_lane``, with signoff 1.6d
@@ -226,7 +230,8 @@ the top was built again from its clock-tree database.
 ``signoff run signoff/lds_top.toml -j 6 --record --only`` every check but
 drc (drc in a run of its own at 3 threads): ``slack`` and ``lvs`` pass and
 their rows were removed; ``electrical``, ``ir`` and ``levels`` are open on
-their rows; ``clocks`` fails on the port skew above, which now has a row of
+their rows; drc, in its own run, passes in its sampled windows; ``clocks``
+fails on the port skew above, which now has a row of
 its own. The slew misses were not traced pin by pin. All 45 are top register
 data pins on nets that lane outputs drive (the routed ECO's list), the worst
 in ``u_request_pipe2`` and ``u_request_pipe0``: group 2's registers take their

@@ -79,8 +79,8 @@ Open, with the run records and the review table:
   misses the port skew limit (63.5 ps) and the clock slew limit (102.4 ps at
   TT).
 - The top's tenth pass routes with no marker, meets setup (+16.0 ps) and
-  hold (+4.0 ps), and passes lvs, `macros`, `power`, `equiv`, `gatesim` and
-  `crossings`. 45 pins miss the slew limit at SS, all top register data pins
+  hold (+4.0 ps), and passes lvs, drc in the deck's sampled windows, `macros`,
+  `power`, `equiv`, `gatesim` and `crossings`. 45 pins miss the slew limit at SS, all top register data pins
   on nets that lane outputs drive, and the core reset synchronizer's register
   misses the port skew limit by 11.9 ps (it passed on the ninth pass).
 - The top's func constraints cut the scan ports' paths, which the interface
