@@ -960,6 +960,16 @@ estimate) and a buffer to the pin, which fits easily. The lane's
 ``xbar_ret_*`` inputs pass through the side OR and the pass merge, about four
 gate levels, within their 385 ps.
 
+Hold is budgeted at the bank group's inputs. Each is driven by a register of the
+top (``scan_in`` by the last flop of a chain), whose clock to output alone is
+about 45 ps at FF (``SDFHx1``, from the bank group's sign-off hold report). The
+bank group assumes 30 ps of it from the mean clock arrival (``-min 30``), and the
+other 15 ps cover the top register's clock arriving before the group's mean. The
+top's hold repair reads the group's hold need from its timing view and adds what
+its own side lacks. With 0 ps the group put 850 hold buffers on its inputs, 1,019
+of its 1,877 hold buffers in the band's lowest 6 um, where detailed routing then
+left its markers. The lane's inputs and every output keep 0 ps.
+
 Each partition is closed with a ``BUFx2`` driving every input at its pin, and
 its timing views give each input's setup and hold as a single value taken with
 that sharp edge. The views therefore give every data input a transition limit

@@ -19,7 +19,7 @@ sdc = ["flow/constraints/lds_bank_group.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.03, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -27,7 +27,7 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.03, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10

@@ -67,6 +67,15 @@ set_load 10 [all_outputs]
 # the interface band, or a register of the band to a port, with buffering for the
 # request broadcast. The registered reset is a synchronous input here and takes the
 # same 550. In shift every port gets 40% of the 10 ns period.
+#
+# Hold: every input is driven from a register of the top (or, for scan_in, the last flop
+# of a chain), whose clock to output alone is about 45 ps at FF (SDFHx1, the bank group's
+# own sign-off hold report). Inputs assume 30 ps of it from the mean clock arrival; the
+# other 15 ps cover the top register's clock arriving before this block's mean. The
+# top's hold repair, which reads this block's hold need from its timing view, adds what
+# its own side lacks. With 0 ps the block put 850 hold buffers on its inputs, 1,019 of
+# its 1,877 hold buffers in the band's lowest 6 um, where detailed routing then failed.
+# Outputs keep 0 ps: the top's registers need no more than their own hold.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 if {$mode eq "shift"} {
@@ -77,7 +86,7 @@ if {$mode eq "shift"} {
 
 # request inputs, reset and scan
 set_input_delay {*}$outside -max $budget $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -min 30 $data_inputs
 
 # return outputs and scan
 set_output_delay {*}$outside -max $budget [all_outputs]
