@@ -138,6 +138,60 @@ foreach iterm [$lane getITerms] {
   $buffer setPlacementStatus PLACED
   lappend untouched $buffer
 }
+
+# A buffer beside each slow lane output
+#
+# The lane's output drivers reach their pins over the strip's own wire, up to 43 fF that
+# its timing view gives as the pin's capacitance, and the top's net then adds its own:
+# most of the request broadcast nets leave the strip's north edge and run over it to a
+# south register. On the tenth pass sign-off read up to 336.5 ps of slew at SS on 45
+# such registers' D pins, and the flow's repair had left the nets as they were (290 ps
+# estimated after global routing, where extraction then read about 16% more). Each lane
+# output (not a port's, which have their buffers above) whose slew at the pin is
+# estimated at more than 200 ps here gets a BUFx4f just outside the strip beside its
+# pin, which takes the whole net; the lane's driver then sees only its own wire and the
+# buffer. Repair may size the buffer, and hold delay may go on either side of it.
+set lane_out_limit 200
+estimate_parasitics -placement
+set slow_pins {}
+foreach pin [get_pins -of_objects [get_cells u_lane] -filter "direction == output"] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew eq "INF" || $slew <= $lane_out_limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net isDoNotTouch]
+      || [lsearch -exact $untouched $net] >= 0} {
+    continue
+  }
+  lappend slow_pins $iterm
+}
+set slow_outputs 0
+set rows_out 2
+foreach iterm $slow_pins {
+  set net [$iterm getNet]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set name lane_slow_out_buffer_$slow_outputs
+  set buffer [odb::dbInst_create $block $master $name]
+  set wire [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $wire
+  [$buffer findITerm A] connect $wire
+  [$buffer findITerm Y] connect $net
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax] - [$master getWidth]) / 2}]
+  if {[$pin_box yMin] > ([$lane_box yMin] + [$lane_box yMax]) / 2} {
+    set y [expr {[$lane_box yMax] + $rows_out * $row_height}]
+  } else {
+    set y [expr {[$lane_box yMin] - ($rows_out + 1) * $row_height}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr slow_outputs
+}
+utl::info FLW 754 "$slow_outputs lane outputs over $lane_out_limit ps buffered beside the strip."
+
 # A swapped master and a new instance come without supply connections, and
 # global_connect skips what is marked do-not-touch, so the marks come last.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
