@@ -50,6 +50,22 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/clock_wire_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
+# Leaves of at most 20 flops within 20 um, as in the bank group. With the tree builder's
+# own choice (clusters of 30 within 50 um, read from its log) one leaf of the gate
+# _09226_ on the tenth pass drove 18 registers of u_broadcast_g13 from x = 20 to 127 um,
+# its buffer at x = 40 um, and the farthest register's clock came 63.5 ps after the
+# mean of the port registers at SS, with 102.4 ps of slew at TT on 8 pins.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
+
+# Repair holds each slew to 80% of its limit. On the tenth pass sign-off's extraction
+# read up to 389 ps at SS against the library's 320 ps on 12 pins (the scan_out port
+# buffers' inputs and flops' QN), where the flow's repair had met it on its estimates.
+# The output ports' drivers see the strip's own wire to the pin (up to 43 fF, which the
+# timing view gives as the pin's capacitance) and then the top's; at the stock margin
+# the top read 45 pins over the limit on nets that lane outputs drive.
+export SLEW_MARGIN = 20
+
 # Routing
 #
 # Repair after global routing legalizes only the cells that it adds or resizes.
