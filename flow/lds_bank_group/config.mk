@@ -41,14 +41,20 @@ export PLACE_DENSITY = 0.62
 # Leaves of at most 20 flops within 20 um. The tree builder's own choice (30 flops within
 # 50 um) left the flops 20 ps later and the gated E4 data registers 45 ps later. The SRAM
 # clock gates are resized, taken off the root net before the tree is built and hung on
-# the register tree after it. Timing repair waits until the constraints are read again
-# with the tree built.
+# the register tree after it, and registers that the tree builder clocked from a net of
+# an upper level move to the nearest leaf (flow/common/clock_leaf_taps.tcl). Timing
+# repair waits until the constraints are read again with the tree built.
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/clock_wire_rc.tcl
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
 export PRE_CTS_TCL = $(LEVEL_DIR)/sram_clock_gates.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/sram_clock_taps.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair holds each slew to 80% of its limit. On the fifth pass sign-off's extraction read
+# 18 pins over the library's limit at SS, 27 at TT and 44 at FF (worst 0.353 ns), where
+# the flow's repair had met it on its estimates.
+export SLEW_MARGIN = 20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl

@@ -57,6 +57,9 @@ foreach name $::sram_gates {
     [expr {$distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Registers on the trunk moved to leaves
+source $::env(PROJECT_DIR)/flow/common/clock_leaf_taps.tcl
+
 # Branches balanced to the latest one
 #
 # The gated branch of the E4 registers came 40 to 50 ps after the free branch of the
