@@ -7,18 +7,18 @@ lds_bank_group,bench_idle_start_ns,4011
 lds_bank_group,bench_load_latency,9
 lds_bank_group,bench_permute_issue_cycles,4
 lds_bank_group,bench_wave_issue_cycles,2
-lds_bank_group,cell_area_um2,2367.25
+lds_bank_group,cell_area_um2,2320.9
 lds_bank_group,core_area_um2,10069.9
 lds_bank_group,die_area_um2,10147.5
 lds_bank_group,excepted_endpoints,0
 lds_bank_group,exceptions,4
-lds_bank_group,hold_slack_ns,0.00218
+lds_bank_group,hold_slack_ns,0.004196
 lds_bank_group,period_ns,1
-lds_bank_group,power_mw,12.2337
-lds_bank_group,setup_slack_ns,-0.003467
+lds_bank_group,power_mw,12.1752
+lds_bank_group,setup_slack_ns,0.010217
 lds_bank_group,synth_cells,15282
 lds_bank_group,timed_endpoints,8926
-lds_bank_group,wire_length_um,265875
+lds_bank_group,wire_length_um,260116
 lds_lane,bench_busy_end_ns,2119
 lds_lane,bench_busy_start_ns,71
 lds_lane,bench_cycles,6027
@@ -27,18 +27,18 @@ lds_lane,bench_idle_start_ns,4011
 lds_lane,bench_load_latency,9
 lds_lane,bench_permute_issue_cycles,4
 lds_lane,bench_wave_issue_cycles,2
-lds_lane,cell_area_um2,3988.91
+lds_lane,cell_area_um2,3986.16
 lds_lane,core_area_um2,7027.56
 lds_lane,die_area_um2,7348.32
 lds_lane,excepted_endpoints,0
 lds_lane,exceptions,4
-lds_lane,hold_slack_ns,0.000528
+lds_lane,hold_slack_ns,0.007364
 lds_lane,period_ns,1
-lds_lane,power_mw,11.8674
-lds_lane,setup_slack_ns,0.000172
+lds_lane,power_mw,11.9394
+lds_lane,setup_slack_ns,-0.0163
 lds_lane,synth_cells,18434
 lds_lane,timed_endpoints,24854
-lds_lane,wire_length_um,319180
+lds_lane,wire_length_um,321249
 lds_top,bench_busy_end_ns,2119
 lds_top,bench_busy_start_ns,71
 lds_top,bench_cycles,6027
