@@ -480,6 +480,61 @@ estimates.
      - 2,896.5
      - 0190927
      - Tenth pass: density screens at the lane's pin edge, and a release build
+   * - lane-eleventh-pass
+     - lds_lane
+     - from an empty folder: leaves of 20 within 20 um, repair to 80% of each slew limit; 8 threads, detailed route to pass 19 (0 markers), timing ECO, fill, GDS, views, sign-off
+     - -16.3
+     - -152.2
+     - +7.4
+     - 0
+     - 0
+     - 3,986.2
+     - 9eccc39
+     - Eleventh pass: hold budget at the bank group's inputs, lane slews, leaves and slow lane outputs
+   * - bank-group-hold-budget-trial
+     - lds_bank_group
+     - 30 ps input hold budget only, from the release build's placement: clock tree, global route, detailed route stopped in pass 10 (85 markers after pass 9, passes 8 and 9 each 37 minutes on one thread); figures at global route
+     - -15.5
+     - -35.5
+     - +0.1
+     - 0
+     - 85
+     -
+     - 2c12f86
+     - Eleventh pass: hold budget at the bank group's inputs, lane slews, leaves and slow lane outputs
+   * - bank-group-eleventh-pass
+     - lds_bank_group
+     - from an empty folder: 30 ps input hold budget, leaf taps, repair to 80% of each slew limit; detailed route to pass 20 at 7 threads (8 markers), timing ECO, fill, GDS, views, sign-off (SRAM paths are estimates)
+     - +10.2
+     - 0
+     - +4.2
+     - 0
+     - 8
+     - 2,320.9
+     - 5e3f652
+     - Eleventh pass: hold budget at the bank group's inputs, lane slews, leaves and slow lane outputs
+   * - top-on-tenth-bank-group
+     - lds_top
+     - from an empty folder on the eleventh-pass lane and the tenth pass's bank group: lane outputs buffered beside the strip, port registers tapped to the mean; detailed route to pass 6 (0 markers), timing ECO, fill, GDS, sign-off without drc
+     - -12.3
+     - -35.3
+     - -38.4 (shift)
+     - 0
+     - 0
+     - 2,966.1
+     - 9eccc39 (the top's files of 3388c60)
+     - Eleventh pass: hold budget at the bank group's inputs, lane slews, leaves and slow lane outputs
+   * - top-eleventh-pass
+     - lds_top
+     - from an empty folder on the eleventh-pass lane and bank group views; 8 threads, detailed route to pass 6 (0 markers), timing ECO, fill, GDS, sign-off without drc, drc in a run of its own
+     - +7.2
+     - 0
+     - +9.9 (func), -45.8 (shift)
+     - 0
+     - 0
+     - 2,995.9
+     - 73f01b5 (the top's files of 3388c60)
+     - Eleventh pass: hold budget at the bank group's inputs, lane slews, leaves and slow lane outputs
 
 Records
 =======
@@ -506,5 +561,6 @@ Records
 - Eighth pass: hold swaps in the routed ECO, the lane's clock aimed late, and the top rebuilt
 - Ninth pass: the top rebuilt with the core synchronizer moved and wider row halos
 - Tenth pass: density screens at the lane's pin edge, and a release build
+- Eleventh pass: hold budget at the bank group's inputs, lane slews, leaves and slow lane outputs
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

@@ -156,6 +156,13 @@ between the two was not traced. The smaller leaves did not reach the
 Bank group
 ----------
 
+.. image:: images/bank_group_routed_eleventh.png
+   :width: 45%
+
+The routed group of 5e3f652 (``make -f flow/flow.mk image-routed-bank-group``):
+two rows of eight SRAMs, with the four pockets between their columns, over the
+interface band.
+
 Two builds, each in a clone of its own at 4 threads (7 at detailed routing).
 The first took only the hold budget (2c12f86) and started from the release
 build's placement, since synthesis and placement read no hold constraint. The
@@ -238,3 +245,143 @@ routing is worse (-69.0 against -15.5 ps); the leaf taps and the slew margin
 are the only differences, and which of the two moved these figures was not
 separated. Its detailed routing still converged (8 markers against the
 first's 85 at pass 9, which stalled).
+
+Top
+---
+
+.. image:: images/top_routed_eleventh.png
+   :width: 60%
+
+Built from an empty folder by ``make -f flow/flow.mk final-top`` in a clone
+at 73f01b5 (the top's files of 3388c60), at 8 threads, on the views of the
+eleventh-pass lane and of the 5e3f652 bank group. A first build on the lane's
+new views and the tenth pass's bank group (the release build of eb9614c's
+files), in a clone at 9eccc39 with the same top files, was signed off
+without drc as a check of the top's changes; its figures are in the middle
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tenth pass
+     - On the tenth pass's bank group
+     - Eleventh pass
+   * - Lane outputs buffered beside the strip (over 200 ps at placement)
+     -
+     - 496
+     - 496
+   * - Port registers of clk after the tap (flow's estimate at SS)
+     -
+     - 674.0, 673.3, 674.8 ps against the mean of 643.4 (from 701.6 to
+       713.0)
+     - 658.3, 657.4, 659.4 ps against the mean of 647.5 (from 693.9 to
+       702.9)
+   * - Global route: overflow; setup and hold after its repair
+     - 0; +6.0, +8.7 ps (517 hold buffers)
+     - 0; -1.43, +9.67 ps (558)
+     - 0 (29.5% usage); +26.3, +9.4 ps (657)
+   * - Detailed route, markers after each pass
+     - 7,260 ... 0 (pass 7)
+     - 7,617, 1,164, 752, 57, 9, 9, 0
+     - 7,078, 1,083, 826, 47, 11, 11, 0 (23 min 29 s)
+   * - Routed ECO (flow's extraction): setup and hold after
+     - +10.2, +8.2 ps
+     - -1.52, +10.0 ps
+     - +10.8, +10.0 ps (3 swaps for setup, 129 to slower flavours for hold)
+   * - Sign-off setup at SS in func; hold at FF in func
+     - +16.0, +4.0 ps
+     - -12.3 ps on 9 (``req_addr[238]`` into the lane), hold in func met
+     - +7.2 ps (``req_addr[125]`` into the lane), +9.9 ps
+   * - Sign-off hold in shift
+     - met
+     - -38.4 ps on 6 (``scan_in[64]``)
+     - -45.8 ps at SS, -40.2 at TT, -37.5 at FF on 10 to 14 endpoints, each
+       a ``scan_in`` port into its chain's first flop
+   * - Pins over the slew limit at SS
+     - 45, on lane-driven nets
+     - none
+     - 1: ``_06642_/A`` at 334.6 ps, on a net that bank group 2's
+       ``xbar_ret_data[496]`` drives
+   * - Port skew of clk at SS; clock slew at TT
+     - 61.9 ps; passes
+     - passes; 171.4 ps on 3 pins
+     - 10.5 ps, passes; 178.1 ps on 3 pins (the three tapped registers)
+   * - Routing trace, lvs
+     - pass
+     - pass
+     - pass
+   * - ir (``tool:`` row)
+     - 3.77%, 2.61% at ``u_lane``
+     - 3.80%, 2.63%
+     - 3.79%, 2.63%
+   * - Power (the partitions with their own runs' figures), cell area
+     - 73.0 mW, 2,896.5 um2
+     - 73.4 mW, 2,966.1 um2
+     - 73.2 mW, 2,995.9 um2
+
+``signoff run signoff/lds_top.toml -j 4 --record --only`` every check but
+drc, and drc in a run of its own at 3 threads. The 45 slew misses of the
+tenth pass are gone behind the buffers beside the strip, and so are the
+port-skew misses: the three registers now sit within 10.5 ps of the mean.
+Hung straight on a net of the tree's third level, though, they see 178 ps of
+clock slew at TT. The shift-mode hold misses are new: every one is a
+``scan_in`` port through its port buffer into the first flop of one of the
+top's chains, 38 to 46 ps short at every corner, where the flow's own
+extraction after the routed ECO read no hold path under +10 ps; the
+difference between the two was not traced.
+
+The trial on the tenth pass's bank group missed setup by 12.3 ps at the
+lane's ``req_addr[238]`` pin: the new lane's view wants 97.2 ps of setup
+there, and the lane misses its own budget by 16.3 ps on the same inputs. On
+the new bank group's views the same inputs pass, the worst by 7.2 ps
+(``req_addr[125]``); why the two builds differ there was not traced.
+
+The project's own checks
+------------------------
+
+Run by ``make checks scan-shift-final clock-report`` and then ``make
+flat-timing`` in the clone of the eleventh-pass top, on the builds above
+(``make`` stops at the clock report's failure, so flat timing was started
+after it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Four-state reset run, and its failing runs
+     - passes; the failing runs fail as they should
+   * - Idle power (final databases, typical corner)
+     - passes: 7.7% of busy standard-cell power (bank groups 0.2%, lane
+       11.1%, the top's own cells 23.1%)
+   * - Top IR over the top's own cells (sign-off's node voltages)
+     - passes: 1.139% on VDD at ``delaybuf_14_clk``, 1.157% on VSS, against
+       2.2%; its run on a 1.0% limit fails
+   * - Scan shift of every chain on the final netlists
+     - passes at every level
+   * - Clock report
+     - fails: the lane's ``clk_stage`` gates ``_18207_``, ``_18210_``,
+       ``_18213_`` and ``_18214_`` are +80.9 to +62.1 ps from the block's
+       mean at SS (737.7 ps), and the bank group's SRAM pins +58.2 ps from
+       its own mean
+   * - Flat timing
+     - fails: setup -47.9 ps on 57 lane endpoints (request addresses into
+       E0; the lane alone reads -16.3 ps), hold -6.5 ps on 90 lane endpoints
+       (the lane alone +7.4 ps); shift passes, the top's ``scan_in`` paths
+       at +5.6 ps where the top's own run reads -37.5 ps; the bank groups
+       and the top's own paths pass
+
+The lane stands later in the block's tree than the rest: its branches are
++7 to +45 ps from the block's mean at FF, where the bank groups' are -17 to
++22 ps. That is where the clock report fails, and flat timing reads the
+lane's request inputs 31.6 ps worse than the lane alone.
+
+A trial that was not committed
+------------------------------
+
+A third top build, from the eleventh pass's placement, fed the three port
+registers of clk through one ``BUFx4f`` of their own and aimed the lane's
+clock pins 50 ps after the latest branch instead of 30. Its figures are
+below if it reached sign-off in this pass; the lane aimed later would move
+the clock report the wrong way.

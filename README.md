@@ -9,7 +9,7 @@ It is built in ASAP7 for 1.0 GHz at the slow corner, as four hardened bank
 groups (`lds_bank_group`), one lane partition (`lds_lane`) and the top
 (`lds_top`).
 
-![Routed top, tenth pass: the lane strip between the two rows of bank groups (grey), with the top's own wiring in the 19.5 um channels and the gaps between the groups](runs/images/top_routed_tenth.png)
+![Routed top, eleventh pass: the lane strip between the two rows of bank groups (grey), with the top's own wiring in the 19.5 um channels and the gaps between the groups](runs/images/top_routed_eleventh.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); the run records are in `runs/`.
@@ -23,21 +23,21 @@ on the partitions' clock-tree views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group -3.5 ps on 1 request input into its E4 data registers (fifth-pass route with the eighth pass's ECO; SRAM paths are estimates); lane partition +0.17 ps (tenth pass); top +16.0 ps (tenth pass); flat across the levels -39.0 ps on 40 request addresses into the lane's E0 registers (tenth pass) | bank-group-eighth-pass-eco, c38bf9c (rebuilt with the same figures in the release build of 9d9a3fa); lane-tenth-pass, 9d9a3fa; top-tenth-pass, 0190927; flat timing on the tenth pass |
-| Hold at FF | 8 ps uncertainty | bank group +2.2 ps (estimate); lane +0.53 ps (tenth pass); top +4.0 ps (tenth pass); flat across the levels -1.2 ps on 2 return paths into the top's registers (tenth pass) | same runs |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group +10.2 ps (SRAM paths are estimates); lane partition -16.3 ps on 27 request inputs into its E0 registers; top +7.2 ps; flat across the levels -47.9 ps on 57 request inputs into the lane's E0 registers (all eleventh pass) | bank-group-eleventh-pass, 5e3f652; lane-eleventh-pass, 9eccc39; top-eleventh-pass, 73f01b5; flat timing on the eleventh pass |
+| Hold at FF | 8 ps uncertainty | bank group +4.2 ps (estimate); lane +7.4 ps; top +9.9 ps in func, and -45.8 ps in shift on the `scan_in` ports into the top's chains (flat timing passes them); flat across the levels -6.5 ps on 90 endpoints inside the lane (all eleventh pass) | same runs |
 | Ring clock | 100 MHz, asynchronous | constrained; crossings bounded to 1 ns, the ring chains' scan pins on `ring_clk` (early run passes) | `signoff --early` at the top, 2cab81c |
 | Modes | func and shift | both constrained at every level (early runs pass) | `signoff --early`, 2cab81c |
 | Port budgets | request 450 ps in, return 500 ps out, ring 4 ns | in the SDC, held by sign-off's `sdc` check (early run passes) | `signoff --early` at the top, 2cab81c |
 | Load latency, conflict-free | at most 12 cycles | 9 | bench `+test=workload`, 917cca5 |
 | Conflict-free wave32 issue | at most 2.0 cycles | 2.0 | bench `+test=workload`, 917cca5 |
 | Permute issue | at most 4.0 cycles | 4.0 | bench `+test=workload`, 917cca5 |
-| Idle power | at most 15% of full load | 7.8% of standard-cell power on the final databases at the typical corner, SRAMs left out of the ratio (`make checks`) | tenth pass, 0190927 |
+| Idle power | at most 15% of full load | 7.7% of standard-cell power on the final databases at the typical corner, SRAMs left out of the ratio (`make checks`) | eleventh pass, 73f01b5 |
 | SLVT share | at most 28% of cells | bank group 0%, lane 4.4% at placement (first floorplan) | floorplan check, 2861135 |
 | Utilization at placement | 52% bank group, 50% lane | lane 49.6% at 210 x 35 um (56.1% after the tree); bank group 48.0% at 99 x 102.5 um, pending | lane-cts, eb39d48; floorplan check, d5e2108 |
 | Channels between partitions | plain channels at most 12 um | 11.88 um between the columns (plain); 19.5 um beside the lane strip, where the channels hold the top's pipeline registers and root gates (review table) | top floorplan check on top-ninth-pass, 405a9b2 |
 | Top outline | 1.3 : 1 | 218.16 x 283.5 um, 1.2995 : 1 | top floorplan check on top-ninth-pass, 405a9b2 |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions; the top's router has M8 at zero capacity and detailed routing stops at M7; the top's side margins beside the groups carry no M3 or M5 | 0b45a48, c693ea6 |
-| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 1.03% on VSS (7.24 mV at 12.2 mW, fifth pass and again after the eighth pass's ECO); lane 0.55% (tenth pass); top: the command reads 3.77% at the lane's single node (`tool:` row, tenth pass), and the top's own cells read 1.13% on VDD and 1.05% on VSS (`checks/top_ir.py`, tenth pass) | bank-group-fifth-pass; lane-tenth-pass; top-tenth-pass |
+| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 0.992% on VSS and 0.764% on VDD (6.95 mV at 12.2 mW); lane 0.52%; top: the command reads 3.79% at the lane's single node (`tool:` row), and the top's own cells read 1.139% on VDD and 1.157% on VSS (`checks/top_ir.py`) (all eleventh pass) | bank-group-eleventh-pass; lane-eleventh-pass; top-eleventh-pass |
 | Size | about 107,000 placed cells, 64 SRAMs | synthesis 4 x 15,282 + 18,434 + 10,637 cells; 64 SRAMs | bank-group-third-pass, lane-third-pass, top-third-pass |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff --only coverage`, 32c68cf |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 17 of 20; lane partition 29 of 30, 16 of 20 | `signoff --only mutants`, 917cca5 (top) and 7a67e47 (lane) |
@@ -49,16 +49,13 @@ by mode and the flow of every level to GDS. The RTL is frozen from commit
 32c68cf, where the bench reaches 100% of lines and branches at every level;
 one later change, E7 without reset, has its reason in the review table.
 Nothing is signed off. Every level has been taken to GDS and through
-`signoff` (`runs/first_pass.rst` to `runs/tenth_pass.rst`), and each miss
+`signoff` (`runs/first_pass.rst` to `runs/eleventh_pass.rst`), and each miss
 stands in `signoff/pending`.
 
-The tenth pass (`runs/tenth_pass.rst`) rebuilt every level from an empty
-build folder in a clean clone, through the steps of `make -j3 signoff`: the
-clone began at 9d9a3fa and was advanced, with changes to the top's and the
-bank group's files only, to 0190927 before the top's global route; the bank
-group was rebuilt from empty after its trial screen was taken out, and the top
-from its clock tree after a repair stop. Each level's sign-off ran on that
-build; the project's own checks after it are listed below with their state.
+The eleventh pass (`runs/eleventh_pass.rst`) built each level again, each in
+a clone of its own: the lane partition and the bank group from an empty
+build folder at the files of 9eccc39 and 5e3f652, the top from an empty
+folder at 73f01b5 on their views. It was not one `make -j3 signoff` run.
 The ECO after detailed routing swaps cells on failing setup paths, their
 capturing flops and the drivers of pins over the slew limit to a faster
 threshold voltage, and then cells on paths with less than 10 ps of hold slack
@@ -66,35 +63,33 @@ to a slower one where setup keeps 40 ps, which moves no wire.
 
 Open, with the run records and the review table:
 
-- The bank group misses setup by 3.5 ps on one request input and meets hold.
-  Its route leaves 28 markers (2 deck markers, 4 shorts in lvs), 18 pins miss
-  the slew limit at SS, two port registers miss the port skew limit and one
-  the clock slew limit, and its drop is 1.03% on VSS against 0.8%. Its
-  utilization is 48.0% against 52%.
-- The lane partition's tenth pass, with a density screen over its south band
-  in global placement, routes with no marker, passes lvs and drc in the
-  deck's sampled windows, and meets setup (+0.17 ps) and hold (+0.53 ps).
-  12 pins miss the slew limit at SS (the inputs of `scan_out` port buffers
-  the worst), and one register, `u_broadcast_g13.xbar_req_bank_lane[7]`,
-  misses the port skew limit (63.5 ps) and the clock slew limit (102.4 ps at
-  TT).
-- The top's tenth pass routes with no marker, meets setup (+16.0 ps) and
-  hold (+4.0 ps), and passes lvs, drc in the deck's sampled windows, `macros`,
-  `power`, `equiv`, `gatesim` and `crossings`. 45 pins miss the slew limit at SS, all top register data pins
-  on nets that lane outputs drive, and the core reset synchronizer's register
-  misses the port skew limit by 11.9 ps (it passed on the ninth pass).
-- The top's func constraints cut the scan ports' paths, which the interface
-  times in shift only; the scan shift run proves on every level's final
-  netlist that no register takes `scan_in` while `scan_en` is low.
+- The bank group, with 30 ps of its inputs' hold budget outside, leaf taps
+  and repair to 80% of each slew limit, meets setup (+10.2 ps) and hold
+  (+4.2 ps, estimates on the SRAM's typical-only model), and passes lvs, drc
+  in the deck's sampled windows and the slew limits. Its route leaves 8 M4
+  spacing markers, one in each bank at the same place; 5 port registers miss
+  the port skew limit by up to 0.9 ps at SS; its drop is 0.992% on VSS
+  against 0.8%; its utilization is 48.0% against 52%.
+- The lane partition routes with no marker and passes lvs, drc in the
+  sampled windows and the slew limits, but misses setup by 16.3 ps on 27
+  request inputs into its E0 registers (the tenth pass met it by 0.17 ps),
+  and three registers miss the port skew limit (57.7 ps) and 15 clock pins
+  the clock slew limit (114.2 ps at TT).
+- The top routes with no marker, meets setup (+7.2 ps) and hold in func
+  (+9.9 ps), and passes lvs, the port skew limit and `crossings`. Its 45
+  slew misses on lane-driven nets are gone behind buffers beside the strip;
+  one pin on a net that a bank group output drives misses by 14.6 ps. The
+  three port registers of clk, now tapped to the mean, see 178 ps of clock
+  slew at TT, and the `scan_in` ports miss hold in shift by up to 45.8 ps
+  at the top's own run, which flat timing does not see. drc ran in a run of
+  its own (see the record).
 - The top's `ir` figure is the drop at the one node into which the command
   puts the lane partition's whole current (`tool:` row). The project's own
   check over the top's own cells stands in (`make top-ir`).
-- The clock report fails on the tenth pass: the SRAM clock pins of groups 0,
-  1 and 2 lie 50.2 to 54.1 ps after the block's mean, the lane's `clk_stage`
-  gate 50.3 ps, and the bank group's own SRAM pins 52.8 ps after its mean,
-  against 50 ps. Flat timing fails by 39.0 ps of setup on
-  40 request addresses into the lane's E0 registers, and by 1.2 ps of hold on
-  2 return paths from bank group 2 into the top's registers (tenth pass).
+- The clock report fails: the lane's `clk_stage` gates lie 62.1 to 80.9 ps
+  after the block's mean, and the bank group's SRAM pins 58.2 ps after its
+  own. Flat timing fails by 47.9 ps of setup and 6.5 ps of hold, all inside
+  the lane: the lane stands later in the block's tree than the rest.
 
 The project's own checks are in `checks/` (`doc/checks.rst`): the four-state
 reset run, the scan shift run of every chain, the clock report, flat timing
