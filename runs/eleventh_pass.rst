@@ -311,6 +311,11 @@ column.
      - pass
      - pass
      - pass
+   * - drc in the deck's 128 sampled windows (of 638)
+     - passes
+     - not run
+     - passes (107,336 markers in 19 rules that stock blocks break too, not
+       judged; 43 min 32 s at 3 threads)
    * - ir (``tool:`` row)
      - 3.77%, 2.61% at ``u_lane``
      - 3.80%, 2.63%
@@ -382,6 +387,11 @@ A trial that was not committed
 
 A third top build, from the eleventh pass's placement, fed the three port
 registers of clk through one ``BUFx4f`` of their own and aimed the lane's
-clock pins 50 ps after the latest branch instead of 30. Its figures are
-below if it reached sign-off in this pass; the lane aimed later would move
-the clock report the wrong way.
+clock pins 50 ps after the latest branch instead of 30. The flow put the
+three registers at 682 ps against its mean of 647 ps (+35 ps, where the
+committed tap gives +10 to +12). Its seeded folder carried time stamps that
+made the finish step rebuild the route from placement, and the final
+database came out without the routed ECO, so it was not signed off. Neither
+change was committed: the lane aimed later would move the clock report and
+flat timing the wrong way, and the buffer's clock slew is not yet measured.
+The buffer is the next step for the tapped registers' clock slew.

@@ -81,8 +81,8 @@ Open, with the run records and the review table:
   one pin on a net that a bank group output drives misses by 14.6 ps. The
   three port registers of clk, now tapped to the mean, see 178 ps of clock
   slew at TT, and the `scan_in` ports miss hold in shift by up to 45.8 ps
-  at the top's own run, which flat timing does not see. drc ran in a run of
-  its own (see the record).
+  at the top's own run, which flat timing does not see. drc, in a run of
+  its own, passes in the deck's 128 sampled windows.
 - The top's `ir` figure is the drop at the one node into which the command
   puts the lane partition's whole current (`tool:` row). The project's own
   check over the top's own cells stands in (`make top-ir`).
