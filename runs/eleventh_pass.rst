@@ -379,8 +379,9 @@ after it):
 
 The lane stands later in the block's tree than the rest: its branches are
 +7 to +45 ps from the block's mean at FF, where the bank groups' are -17 to
-+22 ps. That is where the clock report fails, and flat timing reads the
-lane's request inputs 31.6 ps worse than the lane alone.
++22 ps. That is where the clock report fails. Flat timing reads the lane's
+request inputs 31.6 ps worse than the lane alone, and its inner hold paths
+13.9 ps worse; neither difference was traced.
 
 A trial that was not committed
 ------------------------------

@@ -89,7 +89,8 @@ Open, with the run records and the review table:
 - The clock report fails: the lane's `clk_stage` gates lie 62.1 to 80.9 ps
   after the block's mean, and the bank group's SRAM pins 58.2 ps after its
   own. Flat timing fails by 47.9 ps of setup and 6.5 ps of hold, all inside
-  the lane: the lane stands later in the block's tree than the rest.
+  the lane, 31.6 and 13.9 ps worse than the lane's own run; the differences
+  were not traced.
 
 The project's own checks are in `checks/` (`doc/checks.rst`): the four-state
 reset run, the scan shift run of every chain, the clock report, flat timing
