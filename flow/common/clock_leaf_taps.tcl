@@ -7,6 +7,15 @@
 # another that spans 47 x 39 um and saw 107.5 ps of clock slew at TT. Each register on a
 # net that also drives a clock buffer is moved to the nearest net of the same tree (below
 # the same gate or port) that drives registers only.
+#
+# The builder also leaves some leaves far wider than its cluster limit: on the lane's
+# eleventh pass one leaf below a request gate spanned x = 69 to 203 um, and its register
+# 85 um from the driver saw 114.2 ps of clock slew at TT against 60, and another, 32 um
+# from its driver, came 57.7 ps after the mean at SS. A register more than
+# leaf_tap_far um from its leaf's driver therefore moves to the leaf of the same tree
+# whose driver is nearest, if that one is at least leaf_tap_gain um nearer.
+set leaf_tap_far 25.0
+set leaf_tap_gain 10.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -35,6 +44,7 @@ if {[llength $roots] == 0} {
 }
 
 set moved 0
+set far_moved 0
 set farthest 0.0
 foreach root $roots {
   # The root's buffer tree, level by level
@@ -64,10 +74,46 @@ foreach root $roots {
       lappend trunks [list $net $registers]
     } elseif {$buffers == 0 && [llength $registers] > 0 && $net ne $root} {
       lassign [[[$net getFirstOutput] getInst] getLocation] x y
-      lappend leaves [list $net $x $y]
+      lappend leaves [list $net $x $y $registers]
     }
   }
-  if {[llength $trunks] == 0 || [llength $leaves] == 0} {
+  if {[llength $leaves] == 0} {
+    continue
+  }
+  # Far registers of each leaf, decided before any moves
+  set far_moves {}
+  foreach leaf $leaves {
+    lassign $leaf own ox oy registers
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] rx ry
+      set own_distance [expr {(abs($ox - $rx) + abs($oy - $ry)) / double($dbu)}]
+      if {$own_distance <= $leaf_tap_far} {
+        continue
+      }
+      set best ""
+      set best_distance inf
+      foreach other $leaves {
+        lassign $other net x y
+        set distance [expr {(abs($x - $rx) + abs($y - $ry)) / double($dbu)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+      if {$best ne $own && $best_distance <= $own_distance - $leaf_tap_gain} {
+        lappend far_moves [list $iterm $own $best $own_distance $best_distance]
+      }
+    }
+  }
+  foreach move $far_moves {
+    lassign $move iterm own best own_distance best_distance
+    $iterm disconnect
+    $iterm connect $best
+    incr far_moved
+    utl::info FLW 793 [format "Leaf taps: %s from %s, %.1f um away, to %s, %.1f um away" \
+      [[$iterm getInst] getName] [$own getName] $own_distance [$best getName] $best_distance]
+  }
+  if {[llength $trunks] == 0} {
     continue
   }
   foreach trunk $trunks {
@@ -95,3 +141,4 @@ foreach root $roots {
 }
 utl::info FLW 792 [format "Leaf taps: %d registers moved off the trunk, the farthest %.1f um from its leaf's driver." \
   $moved $farthest]
+utl::info FLW 794 "Leaf taps: $far_moved registers moved from a far leaf to a nearer one."

@@ -3,6 +3,19 @@
 # Only the new and resized cells may move when they are legalized. Letting every cell
 # move shifted thousands of nets by a fraction of a um, and the incremental reroute of
 # all of them had not ended after 35 minutes.
+#
+# The port delays count from a register at the mean clock arrival, picked when the
+# constraints are read. The clock-tree stage read them on placement estimates, before its
+# own repair, and on the lane's eleventh pass its pick stood 7.5 ps before the mean at
+# sign-off. They are read again here on global-route parasitics, after the old port
+# delays are removed, and the parasitics once more after them, since a load that the
+# constraints set is timed wrongly until then.
+estimate_parasitics -global_routing
+unset_input_delay [all_inputs -no_clocks]
+unset_output_delay [all_outputs]
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set block [ord::get_db_block]
 set masters {}

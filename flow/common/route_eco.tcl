@@ -10,13 +10,28 @@
 # The extraction drops the router's patches, so this session never writes the database.
 # It lists the swaps in 5_4_route_eco_swaps.tcl, and route_eco_apply.tcl makes them on a
 # fresh copy.
+#
+# The constraints are read once the routed wires are extracted. Their port delays count
+# from a register at the mean clock arrival, which sign-off's helper picks when the
+# constraints are read: read on bare wires, as in the flow's own loading, it took a
+# register whose arrival at the slow corner was 25 ps earlier than the one that sign-off
+# picks, and on the lane's eleventh pass this stage read +8.5 ps of setup where sign-off
+# read -16.3 ps on the same wires. The stage's stored constraints are not loaded, so that
+# no port delay of the clock-tree stage's reading stays beside the new one.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/5_route.odb
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
 
 # A cell held from repair by a do-not-touch mark refuses a new master, and a flavour
 # keeps the footprint and the pins, so the mark is lifted for the swap alone.
@@ -88,6 +103,12 @@ proc eco_candidates {target} {
   return $candidates
 }
 
+# Wires first, then the constraints, then the wires again, since a load that the
+# constraints set is timed wrongly until the parasitics are read once more
+eco_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
 eco_parasitics
 eco_figures "before"
 
@@ -102,6 +123,152 @@ set setup_target 10
 set faster {R L L SL}
 set swaps 0
 set swap_list {}
+
+# Port skew of registers clocked late on purpose
+#
+# A level may delay the clock of a few port registers for setup (ECO_SKEW_REGISTERS,
+# through buffers named by ECO_SKEW_BUFFERS), and sign-off holds each port register's
+# arrival, the midpoint of early and late at the slow corner, to within 50 ps of the
+# mean. The buffers' delay is fixed before routing on estimated wires: on the lane's
+# eleventh pass its three buffers left the multi-pass flag 50.4 ps and req_ready 51.5 ps
+# after the mean at sign-off. Here, on the routed wires, each such register over the mean
+# by more than ECO_SKEW_LIMIT ps has its buffers, nearest first, moved to the fastest
+# flavour until it is under. The setup swaps below then see the earlier clock.
+proc eco_mid {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+proc eco_func_mean {} {
+  set tests [get_ports -quiet {scan_en test_mode}]
+  if {[llength $tests] > 0} {
+    set_case_analysis 0 $tests
+  }
+  set mean [mean_clock_arrival clk slow]
+  if {[llength $tests] > 0} {
+    unset_case_analysis $tests
+  }
+  return $mean
+}
+if {[env_var_exists_and_non_empty ECO_SKEW_REGISTERS]} {
+  set skew_limit $::env(ECO_SKEW_LIMIT)
+  foreach name $::env(ECO_SKEW_REGISTERS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 795 "Route ECO: no register $name."
+    }
+    set chain {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match $::env(ECO_SKEW_BUFFERS) [[$driver getInst] getName]]} {
+        break
+      }
+      lappend chain [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[llength $chain] == 0} {
+      utl::error FLW 796 "Route ECO: no buffer $::env(ECO_SKEW_BUFFERS) on the clock of $name."
+    }
+    set mean [eco_func_mean]
+    set mid [eco_mid [get_pins $name/CLK]]
+    puts [format "Route ECO: %s at %.1f ps, %.1f ps from the mean of %.1f ps" $name $mid [expr {$mid - $mean}] $mean]
+    foreach buffer $chain {
+      if {$mid <= $mean + $skew_limit} {
+        break
+      }
+      set master [$buffer getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem vt]} {
+        continue
+      }
+      set new_master [$db findMaster ${stem}SL]
+      swap_flavour $buffer $new_master
+      lappend swap_list [list [$buffer getName] [$new_master getName]]
+      incr slvt
+      eco_parasitics
+      set mean [eco_func_mean]
+      set mid [eco_mid [get_pins $name/CLK]]
+      puts [format "Route ECO: %s %s to SL, %s now %.1f ps from the mean" [$buffer getName] $vt $name [expr {$mid - $mean}]]
+    }
+    if {$mid > $mean + $skew_limit} {
+      puts [format "Route ECO: %s stays %.1f ps after the mean, over the %.1f ps aimed at" $name [expr {$mid - $mean}] $skew_limit]
+    }
+  }
+}
+
+# Port registers clocked early
+#
+# With ECO_EARLY_LIMIT set, each port register (an endpoint of a path from an input, or a
+# startpoint of one to an output) that stands more than that many ps before the mean at
+# the slow corner has its leaf buffer moved one flavour slower, once. On the bank group's
+# eleventh pass five registers of bank_lane_q stood up to 50.9 ps before the mean at SS,
+# against sign-off's 50 ps.
+proc eco_port_registers {} {
+  set registers {}
+  foreach pin [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  return [dict keys $registers]
+}
+if {[env_var_exists_and_non_empty ECO_EARLY_LIMIT]} {
+  set early_limit $::env(ECO_EARLY_LIMIT)
+  set mean [eco_func_mean]
+  set slower_leaf {SL L L R}
+  set leaves {}
+  set early 0
+  foreach name [eco_port_registers] {
+    set clock_pin [get_pins -quiet $name/CLK]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set mid [eco_mid $clock_pin]
+    if {$mid >= $mean - $early_limit} {
+      continue
+    }
+    incr early
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set leaf [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[string match BUF* [[$leaf getMaster] getName]]} {
+      dict set leaves [$leaf getName] [list $leaf $name $mid]
+    }
+  }
+  puts [format "Route ECO: %d port registers more than %.1f ps before the mean of %.1f ps, on %d leaf buffers" \
+    $early $early_limit $mean [dict size $leaves]]
+  dict for {leaf_name entry} $leaves {
+    lassign $entry leaf name mid
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$leaf getMaster] getName] -> stem vt]} {
+      continue
+    }
+    set new_master [$db findMaster $stem[dict get $slower_leaf $vt]]
+    swap_flavour $leaf $new_master
+    lappend swap_list [list $leaf_name [$new_master getName]]
+    puts [format "Route ECO: leaf %s %s to %s, for %s at %.1f ps" $leaf_name $vt \
+      [dict get $slower_leaf $vt] $name [expr {$mid - $mean}]]
+  }
+  if {[dict size $leaves] > 0} {
+    eco_parasitics
+    set mean [eco_func_mean]
+    set worst 0.0
+    foreach name [eco_port_registers] {
+      set clock_pin [get_pins -quiet $name/CLK]
+      if {$clock_pin ne ""} {
+        set worst [expr {min($worst, [eco_mid $clock_pin] - $mean)}]
+      }
+    }
+    puts [format "Route ECO: earliest port register now %.1f ps from the mean" $worst]
+  }
+}
+
 for {set round 0} {$round < 10} {incr round} {
   set taken 0
   foreach candidate [eco_candidates $setup_target] {

@@ -20,14 +20,18 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $database
 
-# Constraints with the tree built, parasitics from the final extraction
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
+# Constraints with the tree built, parasitics from the final extraction. The parasitics
+# come first, so that the port delays count from the register that sign-off's helper picks
+# on the routed wires, and again after the constraints, whose loads are timed wrongly
+# until they are read once more.
 set parasitics $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
 if {![file readable $parasitics]} {
   error "Views: cannot read $parasitics"
 }
+read_spef $parasitics
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
 read_spef $parasitics
 
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib

@@ -56,6 +56,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # the flow's repair had met it on its estimates.
 export SLEW_MARGIN = 20
 
+# Port registers more than 46 ps before the mean at SS get a slower leaf buffer in the
+# routed ECO (flow/common/route_eco.tcl), 4 ps inside sign-off's 50 ps for its extraction.
+export ECO_EARLY_LIMIT = 46
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1

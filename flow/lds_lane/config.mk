@@ -58,6 +58,14 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
 
+# The multi-pass flag and req_ready take their clock three buffers late (post_cts.tcl).
+# The routed ECO moves those buffers to the fastest flavour, nearest first, while either
+# register stands more than 46 ps after the mean at SS (4 ps inside sign-off's port skew
+# limit of 50 ps, for its own extraction).
+export ECO_SKEW_REGISTERS = u_request/e0_multi_pass$$_SDFF_PN0_ u_request/req_ready$$_SDFF_PN0_
+export ECO_SKEW_BUFFERS = flag_skew_*
+export ECO_SKEW_LIMIT = 46
+
 # Repair holds each slew to 80% of its limit. On the tenth pass sign-off's extraction
 # read up to 389 ps at SS against the library's 320 ps on 12 pins (the scan_out port
 # buffers' inputs and flops' QN), where the flow's repair had met it on its estimates.

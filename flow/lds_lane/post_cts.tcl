@@ -1,6 +1,7 @@
-# After the clock tree: branches balanced, the flag's skew, then repair on the SDC read
-# again
+# After the clock tree: registers on far leaves moved to near ones, branches balanced, the
+# flag's skew, then repair on the SDC read again
 set_propagated_clock [all_clocks]
+source $::env(PROJECT_DIR)/flow/common/clock_leaf_taps.tcl
 source $::env(PROJECT_DIR)/flow/common/clock_balance.tcl
 
 # Useful skew on the multi-pass flag
