@@ -192,6 +192,66 @@ foreach iterm $slow_pins {
 }
 utl::info FLW 754 "$slow_outputs lane outputs over $lane_out_limit ps buffered beside the strip."
 
+# A buffer beside each slow bank group output
+#
+# The same holds for the bank groups' outputs: on the eleventh pass sign-off read
+# 334.6 ps of slew at SS, against the library's 320 ps, on the one pin of a net that
+# group 2's xbar_ret_data[496] drives, an OR of u_return_pipe_g23. Each group output
+# estimated over the same limit gets a BUFx4f just outside the group's edge nearest its
+# pin, which takes the whole net.
+set group_slow_outputs 0
+foreach group_name {u_bank_group0 u_bank_group1 u_bank_group2 u_bank_group3} {
+  set group [$block findInst $group_name]
+  if {$group eq "NULL"} {
+    utl::error FLW 755 "No $group_name."
+  }
+  set group_box [$group getBBox]
+  set slow_pins {}
+  foreach pin [get_pins -of_objects [get_cells $group_name] -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF" || $slew <= $lane_out_limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net isDoNotTouch]
+        || [lsearch -exact $untouched $net] >= 0} {
+      continue
+    }
+    lappend slow_pins $iterm
+  }
+  foreach iterm $slow_pins {
+    set net [$iterm getNet]
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+    set name group_slow_out_buffer_$group_slow_outputs
+    set buffer [odb::dbInst_create $block $master $name]
+    set wire [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $wire
+    [$buffer findITerm A] connect $wire
+    [$buffer findITerm Y] connect $net
+    set pin_box [$iterm getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set edges [list \
+      [list [expr {$py - [$group_box yMin]}] bottom] [list [expr {[$group_box yMax] - $py}] top] \
+      [list [expr {$px - [$group_box xMin]}] left] [list [expr {[$group_box xMax] - $px}] right]]
+    set edge [lindex [lsort -integer -index 0 $edges] 0 1]
+    set x [expr {$px - [$master getWidth] / 2}]
+    set y [expr {$py - $row_height / 2}]
+    switch $edge {
+      bottom { set y [expr {[$group_box yMin] - ($rows_out + 1) * $row_height}] }
+      top { set y [expr {[$group_box yMax] + $rows_out * $row_height}] }
+      left { set x [expr {[$group_box xMin] - 4 * [$master getWidth]}] }
+      right { set x [expr {[$group_box xMax] + 3 * [$master getWidth]}] }
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr group_slow_outputs
+  }
+}
+utl::info FLW 756 "$group_slow_outputs bank group outputs over $lane_out_limit ps buffered beside their groups."
+
 # A swapped master and a new instance come without supply connections, and
 # global_connect skips what is marked do-not-touch, so the marks come last.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
