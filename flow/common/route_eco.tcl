@@ -134,8 +134,13 @@ set swap_list {}
 # after the mean at sign-off. Here, on the routed wires, each such register over the mean
 # by more than ECO_SKEW_LIMIT ps has its buffers, nearest first, moved to the fastest
 # flavour until it is under. The setup swaps below then see the earlier clock.
+source $::env(PROJECT_DIR)/flow/common/clock_arrival.tcl
 proc eco_mid {pin} {
-  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  set mid [clock_pin_mid $pin slow]
+  if {$mid eq ""} {
+    utl::error FLW 798 "Route ECO: no path launched from [get_full_name $pin]."
+  }
+  return $mid
 }
 proc eco_func_mean {} {
   set tests [get_ports -quiet {scan_en test_mode}]
@@ -201,18 +206,70 @@ if {[env_var_exists_and_non_empty ECO_SKEW_REGISTERS]} {
 # the slow corner has its leaf buffer moved one flavour slower, once. On the bank group's
 # eleventh pass five registers of bank_lane_q stood up to 50.9 ps before the mean at SS,
 # against sign-off's 50 ps.
-proc eco_port_registers {} {
+proc eco_is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+# Registers reached from the data inputs (the test pins aside, which func holds) through
+# logic, and registers that reach an output through logic
+proc eco_port_registers {block} {
   set registers {}
-  foreach pin [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne "" && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-      dict set registers [get_full_name $cell] 1
+  set seen {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"
+        || [string match {scan_*} [$bterm getName]] || [$bterm getName] eq "test_mode"} {
+      continue
+    }
+    lappend nets $net
+  }
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[eco_is_register $inst]} {
+        dict set registers [$inst getName] 1
+      } elseif {[[$inst getMaster] getType] eq "CORE"} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
     }
   }
-  foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell ne "" && [regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-      dict set registers [get_full_name $cell] 1
+  set seen {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getIoType] eq "OUTPUT" && ![string match {scan_*} [$bterm getName]]} {
+      lappend nets $net
+    }
+  }
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    set driver [[lindex $nets $i] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {[eco_is_register $inst]} {
+      dict set registers [$inst getName] 1
+    } elseif {[[$inst getMaster] getType] eq "CORE"} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
     }
   }
   return [dict keys $registers]
@@ -223,13 +280,19 @@ if {[env_var_exists_and_non_empty ECO_EARLY_LIMIT]} {
   set slower_leaf {SL L L R}
   set leaves {}
   set early 0
-  foreach name [eco_port_registers] {
+  set port_registers [eco_port_registers $block]
+  foreach name $port_registers {
     set clock_pin [get_pins -quiet $name/CLK]
     if {$clock_pin eq ""} {
       continue
     }
-    set mid [eco_mid $clock_pin]
-    if {$mid >= $mean - $early_limit} {
+    # The midpoint is below the late arrival by half the early-late spread (about 25 ps
+    # at 300 ps), so a register late by the screen's margin cannot be early.
+    if {[get_property $clock_pin arrival_max_rise] > $mean - $early_limit + 60} {
+      continue
+    }
+    set mid [clock_pin_mid $clock_pin slow]
+    if {$mid eq "" || $mid >= $mean - $early_limit} {
       continue
     }
     incr early
@@ -242,8 +305,8 @@ if {[env_var_exists_and_non_empty ECO_EARLY_LIMIT]} {
       dict set leaves [$leaf getName] [list $leaf $name $mid]
     }
   }
-  puts [format "Route ECO: %d port registers more than %.1f ps before the mean of %.1f ps, on %d leaf buffers" \
-    $early $early_limit $mean [dict size $leaves]]
+  puts [format "Route ECO: %d of %d port registers more than %.1f ps before the mean of %.1f ps, on %d leaf buffers" \
+    $early [llength $port_registers] $early_limit $mean [dict size $leaves]]
   dict for {leaf_name entry} $leaves {
     lassign $entry leaf name mid
     if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$leaf getMaster] getName] -> stem vt]} {
@@ -258,14 +321,11 @@ if {[env_var_exists_and_non_empty ECO_EARLY_LIMIT]} {
   if {[dict size $leaves] > 0} {
     eco_parasitics
     set mean [eco_func_mean]
-    set worst 0.0
-    foreach name [eco_port_registers] {
-      set clock_pin [get_pins -quiet $name/CLK]
-      if {$clock_pin ne ""} {
-        set worst [expr {min($worst, [eco_mid $clock_pin] - $mean)}]
-      }
+    dict for {leaf_name entry} $leaves {
+      lassign $entry leaf name mid
+      puts [format "Route ECO: %s now %.1f ps from the mean" $name \
+        [expr {[eco_mid [get_pins $name/CLK]] - $mean}]]
     }
-    puts [format "Route ECO: earliest port register now %.1f ps from the mean" $worst]
   }
 }
 

@@ -38,10 +38,13 @@ proc tap_func_mean {} {
   return $mean
 }
 
+source $::env(PROJECT_DIR)/flow/common/clock_arrival.tcl
 proc tap_mid {pin} {
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  return [expr {($late + $early) / 2.0}]
+  set mid [clock_pin_mid $pin slow]
+  if {$mid eq ""} {
+    utl::error FLW 785 "Port register tap: no path launched from [get_full_name $pin]."
+  }
+  return $mid
 }
 
 proc tap_arrivals {names} {
@@ -75,7 +78,10 @@ proc ungated_clk_net {net} {
 set mean [tap_func_mean]
 set before [tap_arrivals $tap_registers]
 
-# Candidate nets, each with its pins' places and its latest load's arrival
+# Candidate nets, each with its pins' places and its latest load's late arrival (the slow
+# corner's, the latest over the loaded corners). The second pick below measures the
+# buffer's delay against this same figure, so that the difference between late and
+# midpoint arrivals is part of what it corrects.
 set candidates {}
 foreach net [$block getNets] {
   if {[llength [$net getBTerms]] > 0 || ![ungated_clk_net $net]} {
@@ -88,7 +94,7 @@ foreach net [$block getNets] {
     if {[$iterm isInputSignal]} {
       # odb's instance names carry their brackets escaped, as get_pins wants them
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set latest [expr {max($latest, [tap_mid $pin])}]
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
     }
   }
   lappend candidates [list $net $points $latest]
