@@ -9,10 +9,9 @@
 # with the mean arrival of the clock's registers. A register that launches no timed path
 # gives an empty arrival, and each caller decides what that means.
 proc clock_pin_arrival {pin corner delay} {
-  with_output_to_variable text {
-    report_checks -from $pin -path_delay $delay -corner $corner -group_path_count 1 \
-      -format full -digits 4
-  }
+  # The report runs in the redirect's own scope, so its arguments go in as values
+  with_output_to_variable text [list report_checks -from $pin -path_delay $delay \
+    -corner $corner -group_path_count 1 -format full -digits 4]
   if {![regexp {([-0-9.]+)\s+([-0-9.]+)\s+clock network delay \(propagated\)} $text -> latency time]} {
     return ""
   }
