@@ -29,6 +29,11 @@ set tap_buffer_guess 20.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Sign-off's helpers, which the constraints source when they are read; the stored
+# constraints that this stage loads do not
+if {[info commands mean_clock_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
 proc tap_func_mean {} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   estimate_parasitics -placement
