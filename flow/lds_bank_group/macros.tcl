@@ -29,7 +29,12 @@ puts [format "Macro placement: SRAM %.3f x %.3f um, pocket %.3f um" $width $heig
 set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 set track_step [expr {[lindex [$tracks getGridPatternY 0] 2] / double($dbu)}]
 set north_y [expr {floor(($core_top - $height) / $track_step + 1e-6) * $track_step}]
-set south_y [expr {$north_y - $height}]
+
+# Two M4 track steps between the rows. Abutted, each high SRAM's rd_out[0] pin stood
+# 48 nm above the low SRAM's M4 obstruction, and on the eleventh pass every bank kept one
+# M4 spacing marker there after 20 passes of detailed routing, at y = 60.312 um.
+set row_gap [expr {2 * $track_step}]
+set south_y [expr {$north_y - $height - $row_gap}]
 
 # Columns and rows
 #
