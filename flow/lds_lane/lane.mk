@@ -36,6 +36,8 @@ route-lane:
 eco-lane: route-lane
 	$(lane_orfs) $(route_eco)
 	$(lane_orfs) $(route_eco_apply)
+	$(lane_orfs) $(route_repair_spef)
+	$(lane_orfs) NUM_CORES=8 $(route_repair)
 
 final-lane: eco-lane
 	$(lane_orfs) finish

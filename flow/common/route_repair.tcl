@@ -1,0 +1,200 @@
+# Repair of the routed database: pins over the slew limit and the router's last markers
+#
+# Runs after the threshold-voltage ECO, on its database, and after route_repair_spef.tcl,
+# which extracts its wires in a session of its own. Detailed routing stops at its
+# last pass with what it has not cleared, and the swaps of the ECO cannot fix a pin whose
+# driver has no faster flavour. Here, on the routed wires:
+#   - repair_design buffers or resizes the drivers of pins over the slew limit;
+#   - the new and resized cells are legalized with every other cell locked;
+#   - each net whose pins changed or moved, and each signal net that the router's last
+#     report names in a marker, loses its detailed wires and is routed again, the rest
+#     staying as they are.
+# The database is written again only when something changed, so that a second run leaves
+# the finish stage as it is.
+#
+# The level's SLEW_MARGIN (percent under the library's limit) is the margin of
+# repair_design, as before routing. The markers come from
+# $REPORTS_DIR/5_route_drc.rpt, the detailed route's own report.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/5_route.odb
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+foreach name {SLEW_MARGIN} {
+  if {![env_var_exists_and_non_empty $name]} {
+    utl::error FLW 780 "Route repair: $name is not set."
+  }
+}
+
+# Parasitics of the routed wires, written by route_repair_spef.tcl in a session of its
+# own, then the constraints, then the parasitics again, as in the threshold-voltage ECO.
+# Slew depends on the wires, the loads and the driving cells that the constraints set,
+# not on the port delays. Nets that the repair makes have no parasitics until the next
+# extraction.
+set parasitics $::env(RESULTS_DIR)/5_5_route_repair.spef
+if {![file readable $parasitics]} {
+  utl::error FLW 784 "Route repair: cannot read $parasitics."
+}
+read_spef $parasitics
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+read_spef $parasitics
+
+# Pins that the timer reports over their slew limit, at any corner
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Signal nets named in the router's last markers
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file readable $report]} {
+  utl::error FLW 781 "Route repair: cannot read $report."
+}
+set stream [open $report]
+set marker_nets {}
+set marker_count 0
+foreach line [split [read $stream] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr marker_count
+  }
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach source $sources {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 782 "Route repair: the marker's net $name is not in the database."
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {$name ni $marker_nets} {
+      lappend marker_nets $name
+    }
+  }
+}
+close $stream
+puts "Route repair: $marker_count markers in the detailed route's report, [llength $marker_nets] signal nets named in them: [join $marker_nets {, }]"
+
+# Cells as they stand, to find what the repair changes
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set slew_before [slew_violators]
+puts "Route repair: [llength $slew_before] pins over the slew limit before: [join $slew_before {, }]"
+
+# The global router's layers and reserves as the route stage had them: read fresh, its
+# incremental run rerouted every net on the default layers, and detailed routing then broke
+# nets that had been clean (a trial on the flow's small example design).
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+}
+source_step_tcl PRE GLOBAL_ROUTE
+remove_fillers
+global_route -start_incremental
+if {[llength $slew_before] > 0} {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+}
+
+# Legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved, and the markers' nets, lose their detailed wires.
+set touched {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name $marker_nets {
+  dict set touched $name 1
+}
+puts "Route repair: $changed_cells new, resized or moved cells; [dict size $touched] nets to route again"
+if {[dict size $touched] == 0} {
+  puts "Route repair: nothing to change, the database stays as it is"
+  file delete $parasitics
+  exit
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
+
+# Detailed routing with the route stage's own settings
+set_thread_count $::env(NUM_CORES)
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+source_step_tcl PRE DETAIL_ROUTE
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_5_route_repair_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_repair.log -verbose 1 {*}$arguments
+if {![design_is_routed]} {
+  utl::error FLW 783 "Route repair: the design has unrouted nets."
+}
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
+global_connect
+puts "Route repair: [llength $slew_before] pins were over the slew limit on the routed wires; the next extraction reads the repaired nets"
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file delete $parasitics
