@@ -71,12 +71,19 @@ proc eco_slvt_count {block} {
 # Cells on setup paths under the target, worst path first, each with the pins whose slack
 # judges its swap: a cell on the data path by its output, and the capturing register,
 # whose setup time falls with a faster flavour, by its data pin and its output, since its
-# own launches get earlier too.
+# own launches get earlier too. A clock gate's setup time falls too, and it is judged by
+# its enable alone: its output is the clock of its registers, whose hold the hold swaps
+# below look after.
+#
+# Up to ten paths an endpoint: the lane's multi-pass flag ends some 32 near-equal
+# comparisons of the request's address bits, and with one path an endpoint each round saw
+# only the worst of them, so that after the routed ECO of the twelfth pass the flag still
+# missed by 12.2 ps through an RVT XOR2 that no round had reached.
 proc eco_candidates {target} {
   set names {}
   set candidates {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
-                      -endpoint_path_count 1 -slack_max $target -sort_by_slack] {
+                      -endpoint_path_count 10 -slack_max $target -sort_by_slack] {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {
@@ -97,6 +104,9 @@ proc eco_candidates {target} {
     set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
     if {$name ni $names && $output ne ""} {
       lappend names $name
+      if {[string match ICG* [get_property $cell ref_name]]} {
+        set output $endpoint
+      }
       lappend candidates [list $name [get_full_name $endpoint] [get_full_name $output]]
     }
   }
@@ -329,7 +339,7 @@ if {[env_var_exists_and_non_empty ECO_EARLY_LIMIT]} {
   }
 }
 
-for {set round 0} {$round < 10} {incr round} {
+for {set round 0} {$round < 20} {incr round} {
   set taken 0
   foreach candidate [eco_candidates $setup_target] {
     lassign $candidate name setup_pin_name hold_pin_name
