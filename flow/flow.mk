@@ -59,8 +59,11 @@ route_eco = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_eco.tcl RUN_LOG_NAME
 route_eco_apply = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_eco_apply.tcl \
   RUN_LOG_NAME_STEM=5_4_route_eco_apply
 
-# Then the routed repair (flow/common/route_repair.tcl): buffers for pins still over the
-# slew limit, and the last markers' nets routed again.
+# The lane then runs the routed repair (flow/common/route_repair.tcl): buffers for pins
+# still over the slew limit, and the last markers' nets routed again. The bank group does
+# not: on the twelfth pass its 22 slew pins took 124 new or resized cells and 226 nets to
+# route again, and the detailed route stopped in its third iteration on a pin that had lost
+# its access point beside the new cells (DRT-1231, ret_bank2[5]/SE).
 route_repair_spef = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_repair_spef.tcl \
   RUN_LOG_NAME_STEM=5_5_route_repair_spef
 route_repair = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_repair.tcl \
@@ -69,8 +72,6 @@ route_repair = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_repair.tcl \
 eco-bank-group: route-bank-group
 	$(bank_group_late) $(route_eco)
 	$(bank_group_late) $(route_eco_apply)
-	$(bank_group_late) $(route_repair_spef)
-	$(bank_group_late) NUM_CORES=7 $(route_repair)
 
 final-bank-group: eco-bank-group
 	$(bank_group_late) finish

@@ -81,17 +81,23 @@ foreach line [split [read $stream] \n] {
   if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
     continue
   }
-  foreach source $sources {
+  # Words, not a Tcl list: the report escapes a bus bit's brackets (e1_bank\[43\]) as the
+  # database names it, and list parsing would drop the backslashes.
+  foreach source [regexp -all -inline {\S+} $sources] {
     if {![regexp {^net:(.+)$} $source -> name]} {
       continue
     }
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
     if {$net eq "NULL"} {
       utl::error FLW 782 "Route repair: the marker's net $name is not in the database."
     }
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set name [$net getName]
     if {$name ni $marker_nets} {
       lappend marker_nets $name
     }
