@@ -59,11 +59,14 @@ route_eco = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_eco.tcl RUN_LOG_NAME
 route_eco_apply = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_eco_apply.tcl \
   RUN_LOG_NAME_STEM=5_4_route_eco_apply
 
-# The lane then runs the routed repair (flow/common/route_repair.tcl): buffers for pins
-# still over the slew limit, and the last markers' nets routed again. The bank group does
-# not: on the twelfth pass its 22 slew pins took 124 new or resized cells and 226 nets to
-# route again, and the detailed route stopped in its third iteration on a pin that had lost
-# its access point beside the new cells (DRT-1231, ret_bank2[5]/SE).
+# The routed repair (flow/common/route_repair.tcl, after route_repair_spef.tcl): buffers
+# for pins still over the slew limit, and the last markers' nets routed again. No level
+# runs it. On the twelfth pass, in the bank group its 22 slew pins took 124 new or resized
+# cells and 226 nets to route again, and the detailed route stopped in its third iteration
+# on a pin that had lost its access point beside the new cells (DRT-1231,
+# ret_bank2[5]/SE); in the lane, routing the six nets of its five markers again left 172,
+# 152, 146, 39 and 35 markers after iterations 0 to 4, at 4 to 10 minutes each, and was
+# stopped.
 route_repair_spef = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_repair_spef.tcl \
   RUN_LOG_NAME_STEM=5_5_route_repair_spef
 route_repair = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_repair.tcl \

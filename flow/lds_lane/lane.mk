@@ -4,6 +4,7 @@ LANE_REPORTS = $(PROJECT_DIR)/build/lds_lane/reports/asap7/lds_lane/base
 lane_orfs = $(call orfs,lds_lane) NUM_CORES=4
 
 .PHONY: synth-lane floorplan-lane place-lane repair-lane cts-lane grt-lane route-lane eco-lane final-lane
+.PHONY: route-repair-lane
 .PHONY: pins-lane utilization-lane
 .PHONY: check-lane image-lane image-routed-lane
 .PHONY: abstract-lane clean-lane
@@ -36,11 +37,15 @@ route-lane:
 eco-lane: route-lane
 	$(lane_orfs) $(route_eco)
 	$(lane_orfs) $(route_eco_apply)
-	$(lane_orfs) $(route_repair_spef)
-	$(lane_orfs) NUM_CORES=8 $(route_repair)
 
 final-lane: eco-lane
 	$(lane_orfs) finish
+
+# The routed repair by hand, on the ECO's database; not part of the lane's flow (see
+# flow/flow.mk)
+route-repair-lane:
+	$(lane_orfs) $(route_repair_spef)
+	$(lane_orfs) NUM_CORES=8 $(route_repair)
 
 pins-lane:
 	$(lane_orfs) PIN_DENSITY_DB=3_place.odb PIN_DENSITY_REPORT=$(LANE_REPORTS)/pin_density.txt \
