@@ -535,6 +535,50 @@ estimates.
      - 2,995.9
      - 73f01b5 (the top's files of 3388c60)
      - Eleventh pass: hold budget at the bank group's inputs, lane slews, leaves and slow lane outputs
+   * - bank-group-twelfth-pass
+     - lds_bank_group
+     - release build (``make -j3 signoff``) from an empty folder: two M4 track steps between the SRAM rows, leaf taps of far registers, port delays read on routed wires; detailed route to pass 16 at 7 threads (0 markers), timing ECO, fill, GDS, views, sign-off (SRAM paths are estimates)
+     - +10.3
+     - 0
+     - +0.8
+     - 16
+     - 0
+     - 2,401.2
+     - e4edba8
+     - Twelfth pass: port delays on routed wires, scan hold at the top, far leaves, the bank group's SRAM rows, routed repair
+   * - lane-twelfth-pass
+     - lds_lane
+     - release build from an empty folder: far leaf registers moved, port delays read on routed wires; detailed route to pass 20 at 8 threads (5 markers), timing ECO, fill, GDS, views, sign-off
+     - -14.4
+     - -29.6
+     - +0.5
+     - 0
+     - 5
+     - 3,990.3
+     - e4edba8
+     - Twelfth pass: port delays on routed wires, scan hold at the top, far leaves, the bank group's SRAM rows, routed repair
+   * - lane-twelfth-eco
+     - lds_lane
+     - the release build's routed database (before its ECO) with the ECO of ten paths an endpoint and clock gates judged by their enable; fill, GDS, views, sign-off
+     - +0.5
+     - 0
+     - +0.5
+     - 0
+     - 5
+     - 3,990.3
+     - 5e15266
+     - Twelfth pass: port delays on routed wires, scan hold at the top, far leaves, the bank group's SRAM rows, routed repair
+   * - top-twelfth-pass
+     - lds_top
+     - release build from an empty folder on the release partitions' views: port register tap without the func constraints, a BUFx4f beside slow group outputs; detailed route to pass 6 at 8 threads (0 markers), timing ECO, fill, GDS, sign-off
+     - +6.5
+     - 0
+     - +10.0 (func and shift)
+     - 0
+     - 0
+     - 3,001.1
+     - e4edba8
+     - Twelfth pass: port delays on routed wires, scan hold at the top, far leaves, the bank group's SRAM rows, routed repair
 
 Records
 =======
@@ -562,5 +606,6 @@ Records
 - Ninth pass: the top rebuilt with the core synchronizer moved and wider row halos
 - Tenth pass: density screens at the lane's pin edge, and a release build
 - Eleventh pass: hold budget at the bank group's inputs, lane slews, leaves and slow lane outputs
+- Twelfth pass: port delays on routed wires, scan hold at the top, far leaves, the bank group's SRAM rows, routed repair
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

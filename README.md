@@ -9,7 +9,7 @@ It is built in ASAP7 for 1.0 GHz at the slow corner, as four hardened bank
 groups (`lds_bank_group`), one lane partition (`lds_lane`) and the top
 (`lds_top`).
 
-![Routed top, eleventh pass: the lane strip between the two rows of bank groups (grey), with the top's own wiring in the 19.5 um channels and the gaps between the groups](runs/images/top_routed_eleventh.png)
+![Routed top, twelfth pass: the lane strip between the two rows of bank groups (grey), with the top's own wiring in the 19.5 um channels and the gaps between the groups](runs/images/top_routed_twelfth.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); the run records are in `runs/`.
@@ -23,21 +23,21 @@ on the partitions' clock-tree views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group +10.2 ps (SRAM paths are estimates); lane partition -16.3 ps on 27 request inputs into its E0 registers; top +7.2 ps; flat across the levels -47.9 ps on 57 request inputs into the lane's E0 registers (all eleventh pass) | bank-group-eleventh-pass, 5e3f652; lane-eleventh-pass, 9eccc39; top-eleventh-pass, 73f01b5; flat timing on the eleventh pass |
-| Hold at FF | 8 ps uncertainty | bank group +4.2 ps (estimate); lane +7.4 ps; top +9.9 ps in func, and -45.8 ps in shift on the `scan_in` ports into the top's chains (flat timing passes them); flat across the levels -6.5 ps on 90 endpoints inside the lane (all eleventh pass) | same runs |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group +10.3 ps (SRAM paths are estimates); lane partition +0.5 ps (the release build's wires with the ECO of 5e15266; the release build's own lane -14.4 ps on 3 request-side endpoints); top +6.5 ps; flat across the levels -33.7 ps on 22 request inputs into the lane's E0 registers (on the release build's lane) | bank-group-twelfth-pass, e4edba8; lane-twelfth-eco, 5e15266; top-twelfth-pass, e4edba8; flat timing of the release build, e4edba8 |
+| Hold at FF | 8 ps uncertainty | bank group +0.8 ps (estimate); lane +0.5 ps; top +10.0 ps in func and in shift; flat across the levels -7.8 ps on 8 endpoints inside the lane | same runs |
 | Ring clock | 100 MHz, asynchronous | constrained; crossings bounded to 1 ns, the ring chains' scan pins on `ring_clk` (early run passes) | `signoff --early` at the top, 2cab81c |
 | Modes | func and shift | both constrained at every level (early runs pass) | `signoff --early`, 2cab81c |
 | Port budgets | request 450 ps in, return 500 ps out, ring 4 ns | in the SDC, held by sign-off's `sdc` check (early run passes) | `signoff --early` at the top, 2cab81c |
 | Load latency, conflict-free | at most 12 cycles | 9 | bench `+test=workload`, 917cca5 |
 | Conflict-free wave32 issue | at most 2.0 cycles | 2.0 | bench `+test=workload`, 917cca5 |
 | Permute issue | at most 4.0 cycles | 4.0 | bench `+test=workload`, 917cca5 |
-| Idle power | at most 15% of full load | 7.7% of standard-cell power on the final databases at the typical corner, SRAMs left out of the ratio (`make checks`) | eleventh pass, 73f01b5 |
+| Idle power | at most 15% of full load | 7.6% of standard-cell power on the final databases at the typical corner, SRAMs left out of the ratio (`make checks`) | release build of the twelfth pass, e4edba8 |
 | SLVT share | at most 28% of cells | bank group 0%, lane 4.4% at placement (first floorplan) | floorplan check, 2861135 |
 | Utilization at placement | 52% bank group, 50% lane | lane 49.6% at 210 x 35 um (56.1% after the tree); bank group 48.0% at 99 x 102.5 um, pending | lane-cts, eb39d48; floorplan check, d5e2108 |
 | Channels between partitions | plain channels at most 12 um | 11.88 um between the columns (plain); 19.5 um beside the lane strip, where the channels hold the top's pipeline registers and root gates (review table) | top floorplan check on top-ninth-pass, 405a9b2 |
 | Top outline | 1.3 : 1 | 218.16 x 283.5 um, 1.2995 : 1 | top floorplan check on top-ninth-pass, 405a9b2 |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions; the top's router has M8 at zero capacity and detailed routing stops at M7; the top's side margins beside the groups carry no M3 or M5 | 0b45a48, c693ea6 |
-| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 0.992% on VSS and 0.764% on VDD (6.95 mV at 12.2 mW); lane 0.52%; top: the command reads 3.79% at the lane's single node (`tool:` row), and the top's own cells read 1.139% on VDD and 1.157% on VSS (`checks/top_ir.py`) (all eleventh pass) | bank-group-eleventh-pass; lane-eleventh-pass; top-eleventh-pass |
+| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 1.229% on VSS and 0.718% on VDD (8.6 mV at 12.4 mW), pending; lane 0.52%; top: the command reads 3.79% at the lane's single node (`tool:` row), and the top's own cells read 1.157% on VDD and 1.066% on VSS (`checks/top_ir.py`) | bank-group-twelfth-pass, lane-twelfth-pass, top-twelfth-pass, e4edba8 |
 | Size | about 107,000 placed cells, 64 SRAMs | synthesis 4 x 15,282 + 18,434 + 10,637 cells; 64 SRAMs | bank-group-third-pass, lane-third-pass, top-third-pass |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff --only coverage`, 32c68cf |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 17 of 20; lane partition 29 of 30, 16 of 20 | `signoff --only mutants`, 917cca5 (top) and 7a67e47 (lane) |
@@ -49,48 +49,44 @@ by mode and the flow of every level to GDS. The RTL is frozen from commit
 32c68cf, where the bench reaches 100% of lines and branches at every level;
 one later change, E7 without reset, has its reason in the review table.
 Nothing is signed off. Every level has been taken to GDS and through
-`signoff` (`runs/first_pass.rst` to `runs/eleventh_pass.rst`), and each miss
+`signoff` (`runs/first_pass.rst` to `runs/twelfth_pass.rst`), and each miss
 stands in `signoff/pending`.
 
-The eleventh pass (`runs/eleventh_pass.rst`) built each level again, each in
-a clone of its own: the lane partition and the bank group from an empty
-build folder at the files of 9eccc39 and 5e3f652, the top from an empty
-folder at 73f01b5 on their views. It was not one `make -j3 signoff` run.
-The ECO after detailed routing swaps cells on failing setup paths, their
-capturing flops and the drivers of pins over the slew limit to a faster
-threshold voltage, and then cells on paths with less than 10 ps of hold slack
-to a slower one where setup keeps 40 ps, which moves no wire.
+The twelfth pass (`runs/twelfth_pass.rst`) is one release build, `make -j3
+signoff` at e4edba8 from empty folders: both partitions, their views, the
+top on them, sign-off of every level and the project's own checks. The
+routed ECO of 5e15266 was then run on a copy of that build's lane, on the
+same wires, and signed off; the top was not rebuilt on it. The ECO after
+detailed routing swaps cells on failing setup paths (up to ten an endpoint),
+their capturing flops and clock gates, and the drivers of pins over the slew
+limit to a faster threshold voltage, and then cells on paths with less than
+10 ps of hold slack to a slower one where setup keeps 40 ps, which moves no
+wire.
 
 Open, with the run records and the review table:
 
-- The bank group, with 30 ps of its inputs' hold budget outside, leaf taps
-  and repair to 80% of each slew limit, meets setup (+10.2 ps) and hold
-  (+4.2 ps, estimates on the SRAM's typical-only model), and passes lvs, drc
-  in the deck's sampled windows and the slew limits. Its route leaves 8 M4
-  spacing markers, one in each bank at the same place; 5 port registers miss
-  the port skew limit by up to 0.9 ps at SS; its drop is 0.992% on VSS
-  against 0.8%; its utilization is 48.0% against 52%.
-- The lane partition routes with no marker and passes lvs, drc in the
-  sampled windows and the slew limits, but misses setup by 16.3 ps on 27
-  request inputs into its E0 registers (the tenth pass met it by 0.17 ps),
-  and three registers miss the port skew limit (57.7 ps) and 15 clock pins
-  the clock slew limit (114.2 ps at TT).
-- The top routes with no marker, meets setup (+7.2 ps) and hold in func
-  (+9.9 ps), and passes lvs, the port skew limit and `crossings`. Its 45
-  slew misses on lane-driven nets are gone behind buffers beside the strip;
-  one pin on a net that a bank group output drives misses by 14.6 ps. The
-  three port registers of clk, now tapped to the mean, see 178 ps of clock
-  slew at TT, and the `scan_in` ports miss hold in shift by up to 45.8 ps
-  at the top's own run, which flat timing does not see. drc, in a run of
-  its own, passes in the deck's 128 sampled windows.
+- The bank group meets setup (+10.3 ps) and hold (+0.8 ps, estimates on the
+  SRAM's typical-only model), routes with no marker and passes lvs and drc
+  in the deck's sampled windows. 22 pins miss the slew limit (342.6 ps at
+  FF), one clock pin the clock slew limit (82.2 ps at TT), and its drop is
+  1.229% on VSS against 0.8%; its utilization is 48.0% against 52%.
+- The lane partition meets setup (+0.5 ps) and hold (+0.5 ps) with the ECO
+  of 5e15266, and passes the port skew, clock slew and slew limits, but its
+  route ends with five markers, two of them shorts, so that routing, lvs and
+  drc fail.
+- The top meets setup (+6.5 ps) and hold (+10.0 ps) in both modes, routes
+  with no marker and passes lvs, drc in the deck's 128 sampled windows, the
+  port skew limit and `crossings`. One pin misses the slew limit by 7.1 ps
+  and one synchronizer flop the clock slew limit (104.2 ps at TT).
 - The top's `ir` figure is the drop at the one node into which the command
   puts the lane partition's whole current (`tool:` row). The project's own
   check over the top's own cells stands in (`make top-ir`).
-- The clock report fails: the lane's `clk_stage` gates lie 62.1 to 80.9 ps
-  after the block's mean, and the bank group's SRAM pins 58.2 ps after its
-  own. Flat timing fails by 47.9 ps of setup and 6.5 ps of hold, all inside
-  the lane, 31.6 and 13.9 ps worse than the lane's own run; the differences
-  were not traced.
+- The clock report fails on the bank groups' SRAM clock pins, +65.5 ps from
+  the group's own mean and +51 to +53 ps from the block's. Flat timing on the
+  release build fails by 33.7 ps of setup and 7.8 ps of hold, all inside the
+  lane, 19.3 and 8.3 ps worse than that lane's own run.
+- A routed repair of slew pins and routing markers was tried in both
+  partitions and left out of the flow (`runs/twelfth_pass.rst`).
 
 The project's own checks are in `checks/` (`doc/checks.rst`): the four-state
 reset run, the scan shift run of every chain, the clock report, flat timing
@@ -120,6 +116,7 @@ across the hierarchy and the idle power run.
 | `make cts-top`, `make grt-top`, `make final-top` | the same for the top, on the partitions' views |
 | `make -j3 signoff` | the release run: every level from the checkout to GDS, the views, sign-off of every level and the project's own checks (hours, outside CI) |
 | `make -f flow/flow.mk eco-bank-group`, `eco-lane`, `eco-top` | the timing ECO on a level's routed database (threshold-voltage swaps on failing setup paths); the finish targets run it |
+| `make -f flow/flow.mk route-repair-lane` | the routed repair on the lane's ECO database, by hand (slew pins and the router's last markers; not in the flow) |
 | `make top-ir`, `make top-ir-bad` | the top's static drop over its own cells from sign-off's node voltages, and its run on a 1.0% limit |
 | `make -f flow/flow.mk check-top`, `make check-top-bad` | the top's floorplan check on its placed database (outline, partitions, channels, pin sides, layers), and its run on a bad target |
 | `make -f flow/flow.mk bump-sources-top` | prints the bump array's source points for the `[power]` table of `signoff/lds_top.toml` |
