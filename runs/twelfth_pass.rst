@@ -244,7 +244,16 @@ flavours changed.
 markers) and on ``slack`` and ``clocks``, which pass under rows with nothing
 left to cover; those two rows were removed. The worst path is in
 ``reports/lane_twelfth_pass_worst_path.txt``. The top was not rebuilt on this
-lane: its sign-off, and flat timing, read the release build's lane.
+lane: its sign-off read the release build's lane. Since the ECO changes only
+flavours, whose footprints and pins are the same, flat timing was also run
+on the release build's top and bank group with this lane's sign-off netlist
+and parasitics (``make -f checks/checks.mk flat-timing`` with
+``FLAT_SIGNOFF`` at those three folders): setup -31.5 ps at SS on 30 lane
+endpoints (TNS -232.2 ps; ``req_addr[79]`` to ``u_request/e0_multi_pass``),
+32.0 ps worse than the lane alone, and hold -7.8 ps at FF on the same 8 lane
+endpoints as on the release build. The request inputs into E0 read about
+32 ps worse flat than under the lane's own port budget on both lanes; the
+cause was not traced.
 
 Trials that did not enter the flow
 ----------------------------------

@@ -84,7 +84,8 @@ Open, with the run records and the review table:
 - The clock report fails on the bank groups' SRAM clock pins, +65.5 ps from
   the group's own mean and +51 to +53 ps from the block's. Flat timing on the
   release build fails by 33.7 ps of setup and 7.8 ps of hold, all inside the
-  lane, 19.3 and 8.3 ps worse than that lane's own run.
+  lane, 19.3 and 8.3 ps worse than that lane's own run; with the lane of the
+  ECO of 5e15266, by 31.5 ps of setup, 32.0 ps worse than that lane alone.
 - A routed repair of slew pins and routing markers was tried in both
   partitions and left out of the flow (`runs/twelfth_pass.rst`).
 
