@@ -252,8 +252,12 @@ and parasitics (``make -f checks/checks.mk flat-timing`` with
 endpoints (TNS -232.2 ps; ``req_addr[79]`` to ``u_request/e0_multi_pass``),
 32.0 ps worse than the lane alone, and hold -7.8 ps at FF on the same 8 lane
 endpoints as on the release build. The request inputs into E0 read about
-32 ps worse flat than under the lane's own port budget on both lanes; the
-cause was not traced.
+32 ps worse flat than under the lane's own port budget on both lanes. On the
+worst flat path the port delay counts from 765.0 ps, the top's wire and
+buffers bring the bit to the lane's pin 112.8 ps after the 450 ps outside
+(the lane's budget allows 100), and the flag's clock arrives at 737.2 ps,
+28 ps before the reference; in the lane alone the flag stands 48.2 ps after
+its own reference. Which of the two trees to move was not decided.
 
 Trials that did not enter the flow
 ----------------------------------
