@@ -59,6 +59,7 @@
    "+test=permutes",
    "+test=ring",
    "+test=resets",
+   "+test=counters",
    "+test=random",
    "+test=workload"
   ],

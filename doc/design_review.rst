@@ -239,6 +239,11 @@ Findings from the runs
      - The margins beside the four groups carry M3 and M5 obstructions and lose their rows, end caps and taps, so those wires take M7 (Specification, Layers). A region adjustment of the global router's capacity was tried first and left the outermost routing column in use. A trial on the partitions' clock-tree views moved the worst setup after the global-route repair from -47.3 to -16.1 ps (flow's estimate).
      - The top's sixth pass (sign-off ``slack``)
      - open: on the sixth pass every such wire runs on M7 and the worst setup is -36.4 ps at sign-off, on wires over the groups away from the edges. With the lane's clock pins aimed 30 ps after the latest branch (eighth pass), the top misses setup by 1.5 ps on 4 request addresses on its ninth pass, and its detailed route ends with no marker (records: Eighth pass, Ninth pass)
+   * - A ring reset alone while core traffic runs, with BEATS read at every ``ring_clk`` edge from the release. The reads handled at edges 6 to 8 after the release returned a count from before ``ring_rst_n`` fell (62 while BEATS stood at 179 to 195). With the two-cycle pulse the reply was about 12 ``ring_clk`` cycles old, and its age grows with the reset. The core side of the snapshot handshake does not see a ring reset, so it kept its request outstanding and its holding registers loaded from its last toggle, and after the release the node took those as its first snapshot.
+     - moderate
+     - RTL change after the freeze, for this case: after its reset the ring node acknowledges the first snapshot request without capturing it, so that the core loads its holding registers afresh and the first shadow after the release holds a count from after it (Specification, Crossings). The snapshot handshake is the only crossing that keeps state across one domain's reset, and a core reset alone is held long enough for the ring side to follow the request back to zero (Interface, Resets).
+     - Bench ``+test=counters``, which fails at edges 6 to 8 after each of its six ring resets on the RTL before the change; the top's thirteenth pass
+     - fixed in the RTL
 
 Second review of the plan
 =========================

@@ -16,7 +16,7 @@ yet.
 
 The RTL of revision a0 is frozen from commit 32c68cf on. At that commit the
 bench runs reached 100% of the RTL's lines and branches at every level
-(sign-off's coverage check). A later change to ``rtl/`` needs a reason from a
+(sign-off's coverage check, which CI runs on every landing). A later change to ``rtl/`` needs a reason from a
 report, a review or a failing test, and is entered in the review table.
 
 Design
@@ -681,7 +681,11 @@ Crossings
 The holding registers carry no reset, so a core reset cannot change them while
 the ring captures them. ``rst_n`` is held low for at least four ``ring_clk``
 cycles (Interface, section Resets), so that a capture under way has ended
-before the core side can load them again. All crossings and asynchronous reset inputs are bounded
+before the core side can load them again. A ring reset alone leaves the core
+side with a request outstanding, whose holding registers were loaded at or
+before the reset. After its reset the ring node therefore acknowledges the
+first request that it sees without capturing it (``snapshot_discard_q``), and
+the core loads the holding registers afresh for the next one. All crossings and asynchronous reset inputs are bounded
 to 1.0 ns by a maximum delay in the constraints.
 
 Reset

@@ -22,7 +22,8 @@ from lds_ref import (BACKWARD, BANKS, BEATS, CONTROL, DWORDS, FORWARD, LANES, LO
 #   control  15:8 op, 47:16 first argument, 79:48 second argument
 #   ring     4 valid, 5 write, 14:8 hop, 31:24 address, 71:40 data presented; 6 valid,
 #            7 write, 22:16 hop, 39:32 address, 103:72 data expected one ring_clk later;
-#            138 no packet, so every ring_out field is zero
+#            104 counter read whose data the testbench judges from the beats it has seen,
+#            with data expected zero; 138 no packet, so every ring_out field is zero
 #   ring control  15:8 op, 47:16 argument
 # The core program, the return checker and the ring program each read the records of
 # their own kinds in order.
@@ -100,8 +101,8 @@ class RingSection:
         self.drop = 0
         self.cycles = 0
 
-    def packet(self, write, hop, address, data):
-        if hop == 0 and not write and address in (BEATS, REPLAYS):
+    def packet(self, write, hop, address, data, judged=False):
+        if hop == 0 and not write and address in (BEATS, REPLAYS) and not judged:
             assert self.quiet, "counter read while core traffic runs"
         word = KIND_RING | field(1, 4, 1) | field(write, 5, 1)
         word |= field(hop, 8, 7) | field(address, 24, 8) | field(data, 40, 32)
@@ -110,6 +111,9 @@ class RingSection:
         else:
             counters = self.program.model.counters()
             out_write, out_hop, out_address, out_data = self.program.ring.forward(write, hop, address, data, counters)
+            if judged:
+                out_data = 0
+                word |= field(1, 104, 1)
             word |= field(1, 6, 1) | field(out_write, 7, 1)
             word |= field(out_hop, 16, 7) | field(out_address, 32, 8) | field(out_data, 72, 32)
         self.records.append(word)
@@ -117,6 +121,11 @@ class RingSection:
 
     def read(self, hop, address):
         self.packet(0, hop, address, self.program.rng.getrandbits(32))
+
+    def judged_read(self, address):
+        """A counter read in traffic, whose reply the testbench judges from the counts it has seen."""
+        assert address in (BEATS, REPLAYS)
+        self.packet(0, 0, address, self.program.rng.getrandbits(32), judged=True)
 
     def write(self, hop, address, data):
         self.packet(1, hop, address, data)
@@ -149,6 +158,19 @@ class RingSection:
         assert self.drop == 0
         self.read(0, CONTROL)
         self.read(0, self.program.rng.randrange(3, 256))
+
+    def counter_reset(self, hold, addresses, reads):
+        """Assert ring_rst_n for hold ring cycles, with counter reads at every edge across it.
+
+        The reads are dropped up to the second edge after the release, and from the third on
+        the node handles them in turn from the given addresses.
+        """
+        self.records.append(KIND_RING_CONTROL | field(RING_RESET, 8, 8) | field(hold, 16, 32))
+        self.program.ring.ring_reset()
+        self.drop = hold + 2
+        for index in range(hold + 2 + reads):
+            self.judged_read(addresses[index % len(addresses)])
+        assert self.drop == 0
 
 
 class Program:
@@ -1085,6 +1107,55 @@ def test_interleave(program, rng):
     program.drain()
 
 
+def counting_traffic(program, rng, cycles):
+    """Conflict-free loads every other cycle, with every fourth beat a conflicting load or store.
+
+    Replay passes then issue at least every twenty cycles, so a REPLAYS count twelve ring_clk
+    cycles old falls below the testbench's window, as a BEATS count does.
+    """
+    spent = 0
+    count = 0
+    while spent < cycles:
+        if count % 4 == 3:
+            op = rng.choice((LOAD, STORE))
+            passes = rng.randrange(2, 6)
+            dwords = conflict_dwords(program, rng, op, passes, known=(op == LOAD))
+            if op == LOAD:
+                program.load(0xFFFF, addresses_for(dwords), gap=1)
+            else:
+                program.store(0xFFFF, addresses_for(dwords), gap=1)
+            spent += passes + 1
+        elif rng.randrange(12) == 0:
+            covering_permute(program, rng, rng.choice((FORWARD, BACKWARD)))
+            spent += 4
+        else:
+            program.load(0xFFFF, addresses_for(known_conflict_free(program, rng)), gap=1)
+            spent += 2
+        count += 1
+
+
+def test_counters(program, rng):
+    fill(program, rng, 16)
+    counting_traffic(program, rng, 300)
+
+    # reads in steady traffic, then ring resets of two and sixteen cycles alone, each
+    # followed by reads of one counter or both at every edge from the release
+    section = program.ring_section(quiet=False)
+    for _ in range(10):
+        section.judged_read(BEATS)
+        section.judged_read(REPLAYS)
+    for hold in (2, 16):
+        for addresses in ((BEATS,), (REPLAYS,), (BEATS, REPLAYS)):
+            section.counter_reset(hold, addresses, 24)
+    section.read(0, CONTROL)
+    program.ring_run(section, wait=False)
+    counting_traffic(program, rng, 10 * section.cycles + 200)
+    program.control(RING_WAIT)
+
+    # exact counts once the core is quiet
+    program.counter_reads()
+
+
 TESTS = {
     "basic": test_basic,
     "conflicts": test_conflicts,
@@ -1092,6 +1163,7 @@ TESTS = {
     "permutes": test_permutes,
     "ring": test_ring,
     "resets": test_resets,
+    "counters": test_counters,
     "random": test_random,
     "workload": test_workload,
     "interleave": test_interleave,

@@ -2,7 +2,8 @@
 // forwarded with its hop count decremented, and the node performs the access of a
 // packet that arrives with hop zero: a write sets CONTROL, a read replaces the
 // forwarded data with the register's value. Counter reads return shadow registers
-// that capture the core domain's holding registers when a snapshot request arrives.
+// that capture the core domain's holding registers when a snapshot request arrives,
+// but for the first request after a ring reset, which is acknowledged uncaptured.
 
 module lds_ring_node (
   input  logic        ring_clk,
@@ -50,6 +51,20 @@ module lds_ring_node (
     end
   end
 
+  // A ring reset alone leaves the core with a request outstanding, whose holding
+  // registers were loaded at or before the reset. The first request seen after the
+  // reset is therefore acknowledged without a capture, so that the core loads the
+  // holding registers afresh and the first shadow is a count from after the release.
+  logic snapshot_discard_q;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      snapshot_discard_q <= 1'b1;
+    end else if (snapshot_capture) begin
+      snapshot_discard_q <= 1'b0;
+    end
+  end
+
   // The holding registers cross without synchronizers of their own. The core keeps
   // them still from its request toggle until it sees this acknowledge, and the
   // capture waits for the toggle to pass the synchronizer.
@@ -60,7 +75,7 @@ module lds_ring_node (
     if (!ring_rst_n) begin
       beats_shadow_q <= '0;
       replays_shadow_q <= '0;
-    end else if (snapshot_capture) begin
+    end else if (snapshot_capture & ~snapshot_discard_q) begin
       beats_shadow_q <= beats_hold;
       replays_shadow_q <= replays_hold;
     end

@@ -16,6 +16,13 @@ module lds_tb;
   localparam real RING_PHASE = 3.7;
   localparam int RING_RESET_EDGES = 3;
 
+  // Counter reads in traffic may return any count of the last ten ring_clk cycles, and
+  // after a ring reset only a count from after its release. A beat reaches the holding
+  // registers two edges after it is accepted and a replay pass three edges after it
+  // issues, so the window reaches four core edges further back.
+  localparam int COUNT_WINDOW_RING_CYCLES = 10;
+  localparam int COUNT_MARGIN_EDGES = 4;
+
   // record kinds
   localparam logic [3:0] KIND_BEAT = 4'd1;
   localparam logic [3:0] KIND_DATA = 4'd2;
@@ -45,6 +52,8 @@ module lds_tb;
 
   localparam logic [1:0] OP_LOAD = 2'd0;
   localparam logic [1:0] OP_STORE = 2'd1;
+
+  localparam logic [7:0] BEATS_ADDR = 8'h01;
 
   // design ports
   logic clk;
@@ -142,6 +151,8 @@ module lds_tb;
   logic [31:0] noise_state;
   int accepted_count;
   int accept_edge [BEATS];
+  int replay_passes [BEATS];
+  int count_base;
 
   // req_ready expectation
   bit core_held;
@@ -175,6 +186,10 @@ module lds_tb;
   logic [RECORD_BITS-1:0] ring_captured;
   int ring_edges_out_of_reset;
   bit ring_captured_running;
+  int ring_captured_edge;
+  int ring_captured_since_release;
+  bit ring_counts_seen;
+  int ring_release_edge;
 
   // reporting
 
@@ -271,6 +286,7 @@ module lds_tb;
     core_held = 1'b1;
     reset_assert_edge = edge_count + 1;
     flush_below = accepted_count;
+    count_base = accepted_count;
     repeat (hold) @(posedge clk);
     #(period / 4.0);
     rst_n = 1'b1;
@@ -334,6 +350,7 @@ module lds_tb;
       return;
     end
     accept_edge[presented_index] = edge_next;
+    replay_passes[presented_index] = presented_op[1] ? 0 : presented_passes - 1;
     accepted_count++;
     accepted = 1'b1;
     if ((presented_op == OP_LOAD || presented_op == OP_STORE) && presented_passes > 1)
@@ -636,13 +653,20 @@ module lds_tb;
     end
   end
 
+  always @(posedge ring_rst_n)
+    ring_release_edge = edge_count;
+
   always @(posedge ring_clk) begin
     ring_captured = ring_presented;
-    if (ring_rst_n !== 1'b1)
+    ring_captured_edge = edge_count;
+    if (ring_rst_n !== 1'b1) begin
       ring_edges_out_of_reset = 0;
-    else
+      ring_counts_seen = 1'b0;
+    end else begin
       ring_edges_out_of_reset++;
+    end
     ring_captured_running = ring_edges_out_of_reset >= RING_RESET_EDGES;
+    ring_captured_since_release = ring_edges_out_of_reset;
     #(RING_PERIOD - 1.0);
     if (ring_checking)
       sample_ring();
@@ -666,11 +690,59 @@ module lds_tb;
       return;
     end
     packets_checked++;
+    if (ring_captured[104])
+      expected_data = ring_out_data;
     if (ring_out_write !== ring_captured[7] || ring_out_hop !== ring_captured[22:16] ||
         ring_out_addr !== ring_captured[39:32] || ring_out_data !== expected_data)
       fail($sformatf("ring out write %b hop %0d addr %02x data %08x, expected %b %0d %02x %08x", ring_out_write,
                      ring_out_hop, ring_out_addr, ring_out_data, ring_captured[7], ring_captured[22:16],
                      ring_captured[39:32], expected_data));
+    else if (ring_captured[104])
+      check_count_reply();
+  endtask
+
+  // A counter read in traffic must return a count from the window, counted from the last
+  // core reset, or zero while no snapshot has crossed since a ring reset. The replay
+  // bounds take every pass that has surely issued and every pass of the accepted beats.
+  task automatic check_count_reply();
+    int window_edge;
+    int issued;
+    int low;
+    int high;
+    string name;
+    window_edge = ring_captured_edge - int'(COUNT_WINDOW_RING_CYCLES * RING_PERIOD / period);
+    if (window_edge < ring_release_edge)
+      window_edge = ring_release_edge;
+    window_edge -= COUNT_MARGIN_EDGES;
+    low = 0;
+    high = 0;
+    for (int index = count_base; index < accepted_count && accept_edge[index] <= ring_captured_edge; index++) begin
+      if (ring_captured[39:32] == BEATS_ADDR) begin
+        high++;
+        if (accept_edge[index] <= window_edge)
+          low++;
+      end else begin
+        high += replay_passes[index];
+
+        // pass k of a beat accepted at edge a issues at edge a + 1 + k
+        issued = window_edge - accept_edge[index] - 1;
+        if (issued > 1)
+          low += issued - 1 < replay_passes[index] ? issued - 1 : replay_passes[index];
+      end
+    end
+
+    name = ring_captured[39:32] == BEATS_ADDR ? "BEATS" : "REPLAYS";
+    if ($isunknown(ring_out_data)) begin
+      fail($sformatf("%s read unknown (%08x)", name, ring_out_data));
+      return;
+    end
+    if (ring_out_data == 0 && !ring_counts_seen && ring_captured_since_release <= COUNT_WINDOW_RING_CYCLES)
+      return;
+    if (ring_out_data != 0)
+      ring_counts_seen = 1'b1;
+    if (int'(ring_out_data) < low || int'(ring_out_data) > high)
+      fail($sformatf("%s read %0d at ring edge %0d after ring_rst_n rose, expected %0d to %0d", name,
+                     ring_out_data, ring_captured_since_release, low, high));
   endtask
 
   // main
@@ -712,6 +784,7 @@ module lds_tb;
     check_violations = $test$plusargs("check_violations");
     noise_state = 32'h2545F491;
     accepted_count = 0;
+    count_base = 0;
     core_held = 1'b0;
     waiting_first_ready = 1'b0;
     release_edge = 0;
@@ -738,6 +811,10 @@ module lds_tb;
     ring_captured = '0;
     ring_edges_out_of_reset = 0;
     ring_captured_running = 1'b0;
+    ring_captured_edge = 0;
+    ring_captured_since_release = 0;
+    ring_counts_seen = 1'b0;
+    ring_release_edge = 0;
 
     // Each run is one case file, tests/cases/NAME.hex for +test=NAME. The runs and the design
     // review findings that they cover:
@@ -753,6 +830,8 @@ module lds_tb;
     //              traffic with test_mode opening every clock gate
     //   resets     core reset in mid-traffic with the root gates free to close (3), with
     //              req_valid held high across it (5), ring reset with core traffic
+    //   counters   counter reads in traffic at every ring_clk edge after ring resets of
+    //              two and sixteen cycles, each reply judged against the counts' window
     //   random     mixed traffic with core resets
     //   workload   figures, and the busy and idle windows whose activity the IR drop (11)
     //              and idle power checks use
