@@ -11,8 +11,8 @@ the ports is specified in Interface.
 Views
 =====
 
-Both revisions are delivered, each with its own set of views, all built by the
-repository's Makefile from a clean checkout.
+The repository's Makefile builds the views of revision a0 below from a clean
+checkout (``make -j3 signoff``), under ``build/LEVEL/results/asap7/LEVEL/base``.
 
 .. list-table::
    :header-rows: 1
@@ -21,17 +21,21 @@ repository's Makefile from a clean checkout.
    * - View
      - Content
    * - GDS
-     - Full layout of ``lds_top``, with the partitions and SRAMs merged
+     - Full layout of ``lds_top`` (``6_final.gds``), with the partitions and SRAMs merged, and the layout of each partition
    * - LEF
-     - Abstract of ``lds_top``: outline, pins and blockages
+     - Abstract of each partition (``lds_bank_group.lef``, ``lds_lane.lef``): outline, pins and blockages
    * - Liberty
-     - Timing view at the slow, typical and fast corners, each written in a session of its own
+     - Timing view of each partition at the slow, typical and fast corners (``LEVEL_slow.lib`` and so on), each written in a session of its own
    * - Netlist
-     - Gate-level Verilog of the top and of both partitions, with the scan chains
+     - Gate-level Verilog of the top and of both partitions, with the scan chains (``6_final.v``)
    * - SPEF
-     - Extracted parasitics for each corner
+     - One file a level (``6_final.spef``), extracted at the extraction rules' one process corner
    * - SDC
-     - Constraints for the modes ``func`` and ``shift``
+     - Constraints for the modes ``func`` and ``shift`` (``flow/constraints``)
+
+Revision b0 is not built yet. There is no ECO script for its valid bits, no b0
+sign-off configuration and no make target for it. Nor are a LEF abstract and
+Liberty views of ``lds_top``, or SPEF files for each corner, built yet.
 
 Corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). The SRAM
 has only a typical Liberty view. Its timing in the slow and fast views rests on

@@ -794,7 +794,7 @@ nodes of the ring, so it is performed once.
      - REPLAYS
      - read
      - 0, by core reset
-     - Number of passes of load and store beats after their first, modulo 2^32. Permute read passes are not counted.
+     - Number of passes of load and store beats after their first, modulo 2^32, counted as each pass issues. Permute read passes are not counted.
    * - others
      -
      - read
@@ -854,14 +854,15 @@ Let *r* be the first edge of ``clk`` after ``rst_n`` falls.
   lost.
 - SRAM contents survive the reset. A store beat of *n* passes accepted at edge
   *r* - 2 - *n* or earlier is written in full. A store beat accepted later may be
-  written in full, in part or not at all.
+  written in full, in part (its first passes, each written in full) or not at
+  all.
 - The staging registers are cleared to zero. A permute interrupted by the reset
   is lost, and the requester must start again with beat 0.
 - The counters restart from zero.
 - The ring keeps running. Packets in flight pass through and are performed as
   usual, CONTROL keeps its value, and reads of BEATS and REPLAYS return a
   snapshot taken before the reset until the first snapshot after the core
-  restarts has crossed.
+  restarts has crossed, within ten ``ring_clk`` cycles of the release.
 
 After ``rst_n`` is released between edges 0 and 1, ``req_ready`` rises after
 edge 5, so the first beat can be accepted at edge 6. That beat is served like
@@ -874,7 +875,9 @@ Let *k* be the first edge of ``ring_clk`` after ``ring_rst_n`` falls.
 
 - A packet presented at edge *k* or later while ``ring_rst_n`` is low is
   dropped. The packet that the node registered before the reset is still
-  presented until edge *k*, and ``ring_out_valid`` is low from edge *k*.
+  presented until edge *k*. ``ring_out_valid`` is low, and the other
+  ``ring_out_*`` fields are zero, from edge *k* until the node forwards the
+  packet of edge 3 after the release.
 - CONTROL is cleared and FORCE_ON drops. This changes only power.
 - The shadow registers are cleared, and BEATS and REPLAYS read zero until the
   first snapshot after the release has crossed (within ten ``ring_clk``

@@ -45,7 +45,12 @@ on the partitions' clock-tree views are estimates.
 ## Status
 
 Revision a0 has its RTL, testbench, reference model, Murphi models, constraints
-by mode and the flow of every level to GDS. The RTL is frozen from commit
+by mode and the flow of every level to GDS. The Makefile builds its views: the
+top's GDS, netlist, one SPEF and the SDC, and each partition's GDS, LEF
+abstract and Liberty views at the slow, typical and fast corners (Integration
+notes, Views). Revision b0 is not built yet (there is no ECO script for its
+valid bits, no b0 sign-off configuration and no b0 target), and neither are a
+LEF abstract and Liberty views of `lds_top` or SPEF files for each corner. The RTL is frozen from commit
 32c68cf, where the bench reaches 100% of lines and branches at every level;
 one later change, E7 without reset, has its reason in the review table.
 Nothing is signed off. Every level has been taken to GDS and through
