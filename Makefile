@@ -8,15 +8,21 @@ PYTHON ?= python3
 include flow/flow.mk
 include checks/checks.mk
 
-.PHONY: ci bench bench-extra mutants early cases model docs clean signoff
+.PHONY: ci bench bench-extra coverage mutants early cases model docs clean signoff
 
 # What CI runs on every landing
-ci: bench bench-extra mutants place-bank-group check-floorplan early
+ci: bench bench-extra coverage mutants place-bank-group check-floorplan early
 
 bench:
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench \
 	    --out build/signoff/$$level.bench || exit 1; \
+	done
+
+coverage:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only coverage \
+	    --out build/signoff/$$level.coverage || exit 1; \
 	done
 
 # Bench runs outside sign-off: revision b0 emulated by force, and the request checks

@@ -39,7 +39,7 @@ on the partitions' clock-tree views are estimates.
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions; the top's router has M8 at zero capacity and detailed routing stops at M7; the top's side margins beside the groups carry no M3 or M5 | 0b45a48, c693ea6 |
 | Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 1.229% on VSS and 0.718% on VDD (8.6 mV at 12.4 mW), pending; lane 0.52%; top: the command reads 3.79% at the lane's single node (`tool:` row), and the top's own cells read 1.157% on VDD and 1.066% on VSS (`checks/top_ir.py`) | bank-group-twelfth-pass, lane-twelfth-pass, top-twelfth-pass, e4edba8 |
 | Size | about 107,000 placed cells, 64 SRAMs | synthesis 4 x 15,282 + 18,434 + 10,637 cells; 64 SRAMs | bank-group-third-pass, lane-third-pass, top-third-pass |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff --only coverage`, 32c68cf |
+| Coverage | 90% of lines and branches | 100% and 100% at every level (top 352 lines and 109 branches, lane 175 and 57, bank group 61 and 13) | `make coverage` in CI, 47f3bc9 |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 17 of 20; lane partition 29 of 30, 16 of 20 | `signoff --only mutants`, 917cca5 (top) and 7a67e47 (lane) |
 
 ## Status
@@ -113,8 +113,9 @@ across the hierarchy and the idle power run.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: cases against their generator, bench at every level, the extra bench runs, mutants, the four-state run and its failing runs, the bank group through placement with its floorplan check and the check's failing run, and `signoff --early` at every level |
+| `bash .ci/run` | the landing checks: cases against their generator, bench at every level, the extra bench runs, coverage at every level, mutants, the four-state run and its failing runs, the bank group through placement with its floorplan check and the check's failing run, and `signoff --early` at every level |
 | `make bench` | `signoff run --only lock,design,bench` at every level |
+| `make coverage` | `signoff run --only coverage` at every level |
 | `make model` | both Murphi models and their flawed variants (about 5 minutes) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place-bank-group`, `make place-lane`, `make place-top` | the flow of each level through placement, into `build/` |
