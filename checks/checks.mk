@@ -182,12 +182,14 @@ flat-timing-placed:
 	  $(foreach level,$(FLAT_LEVELS),--database $(level)=build/$(level)/results/asap7/$(level)/base/$(FLAT_STAGE).odb) \
 	  $(FLAT_ARGS)
 
-# Must fail twice, on the netlists and estimates of flat-timing-placed: the lane's SPEF
-# missing, and the bank group's SPEF read for the lane
+# Must fail three times, on the netlists and estimates of flat-timing-placed: the lane's
+# SPEF missing, the bank group's SPEF read for the lane, and shift with the constant left
+# on scan_en, which leaves the gated registers without a clock
 flat_placed = $(FLAT_OUT)_$(FLAT_STAGE)
-flat_bad_inputs = --netlist lds_top=$(flat_placed)/lds_top.v --netlist lds_bank_group=$(flat_placed)/lds_bank_group.v \
+flat_placed_inputs = --netlist lds_top=$(flat_placed)/lds_top.v --netlist lds_bank_group=$(flat_placed)/lds_bank_group.v \
   --netlist lds_lane=$(flat_placed)/lds_lane.v --spef lds_top=$(flat_placed)/lds_top.spef \
-  --spef lds_bank_group=$(flat_placed)/lds_bank_group.spef --modes func --checks setup --report-only
+  --spef lds_bank_group=$(flat_placed)/lds_bank_group.spef --report-only
+flat_bad_inputs = $(flat_placed_inputs) --modes func --checks setup
 
 flat-timing-bad:
 	mkdir -p $(FLAT_OUT)_bad
@@ -201,6 +203,11 @@ flat-timing-bad:
 	  echo "flat timing passed with the bank group's SPEF read for the lane"; exit 1; \
 	fi
 	grep -m 2 "FLAT-TIMING ERROR" $(FLAT_OUT)_bad/wrong.log
+	if $(CHECKS_PYTHON) checks/flat_timing.py $(flat_placed_inputs) --spef lds_lane=$(flat_placed)/lds_lane.spef \
+	    --modes shift --checks hold --keep-scan-en --out $(FLAT_OUT)_bad/scan_en > $(FLAT_OUT)_bad/scan_en.log 2>&1; then \
+	  echo "flat timing passed shift with scan_en held at 1"; exit 1; \
+	fi
+	grep -m 1 "FLAT-TIMING ERROR: .* registers without a clock" $(FLAT_OUT)_bad/scan_en.log
 
 # Static IR drop over the top's own cells, from the node voltages of the top's sign-off
 # run. The partitions' single nodes are listed, not judged.

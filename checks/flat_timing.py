@@ -87,6 +87,8 @@ class Session:
         self.drivers = []
         self.endpoints = []
         self.crossings = []
+        self.unclocked = []
+        self.clocking = None
         self.header = None
         end = None
         with open(path) as stream:
@@ -109,6 +111,10 @@ class Session:
                     self.drivers.append((fields[1], fields[2], int(fields[3])))
                 elif fields[0] == "endpoint" and len(fields) == 3:
                     self.endpoints.append((fields[1], slack(fields[2])))
+                elif fields[0] == "clocking" and len(fields) == 4 and self.clocking is None:
+                    self.clocking = tuple(int(field) for field in fields[1:])
+                elif fields[0] == "unclocked" and len(fields) == 2:
+                    self.unclocked.append(fields[1])
                 elif fields[0] == "crossing" and len(fields) == 5:
                     self.crossings.append((fields[1], fields[2], fields[3], float(fields[4])))
                 elif fields[0] == "end" and len(fields) == 2 and end is None:
@@ -117,7 +123,8 @@ class Session:
                     raise ValueError
             except ValueError:
                 raise CheckFailure(f"{path} line {number} not understood: {line[:120]}")
-        if self.header is None or end is None or end != len(self.endpoints) or inside_annotation:
+        if (self.header is None or end is None or end != len(self.endpoints) or inside_annotation
+                or self.clocking is None):
             raise CheckFailure(f"{path} is cut short")
         if not self.endpoints:
             raise CheckFailure(f"{path} has no endpoint")
@@ -147,6 +154,17 @@ def judge(session, mode, corner, check, instances, level_reports, arguments, lin
     if len(loaded) > arguments.unannotated_allowance:
         failures.append(f"{label}: {len(loaded)} driven nets not fully annotated, more than "
                         f"{arguments.unannotated_allowance}")
+
+    # Registers without a clock
+    clock_pins, unclocked, held = session.clocking
+    lines.append(f"  {clock_pins} register clock pins, {unclocked} without a clock"
+                 + (f"; SE held at 1 on {held} scan flops" if mode == "shift" else ""))
+    for name in session.unclocked[:10]:
+        lines.append(f"  no clock: {name}")
+    if unclocked > 0:
+        failures.append(f"{label}: {unclocked} registers without a clock")
+    if mode == "shift" and held == 0 and not arguments.keep_scan_en:
+        failures.append(f"{label}: no scan flop's SE held at 1")
 
     # Slack by level and instance
     groups = {}
@@ -259,6 +277,9 @@ def main(arguments):
                               FLAT_TOP_SPEF=spef[TOP], FLAT_INSTANCE_SPEF=instance_spef, FLAT_MODE=mode,
                               FLAT_CORNER=corner, FLAT_DELAY=delay, FLAT_PATHS=str(arguments.paths),
                               FLAT_OUT=stem + ".tsv", FLAT_DETAIL=stem + ".rpt")
+            os.environ.pop("FLAT_KEEP_SCAN_EN", None)
+            if arguments.keep_scan_en:
+                os.environ["FLAT_KEEP_SCAN_EN"] = "1"
             text, seconds = run_logged([sta, "-no_init", "-no_splash", "-threads", "4", "-exit",
                                         os.path.join(ROOT, "checks/flat_timing.tcl")],
                                        stem + ".log", arguments.timeout)
@@ -306,6 +327,9 @@ parser.add_argument("--paths", type=int, default=20, help="paths through each pa
 parser.add_argument("--show", type=int, default=10, help="paths listed in the report for each session")
 parser.add_argument("--report-only", action="store_true",
                     help="report violated slack and missing level figures without failing on them")
+parser.add_argument("--keep-scan-en", action="store_true",
+                    help="leave the shift constant on scan_en, which blocks the gated registers' "
+                         "clocks; for the check's own test")
 parser.add_argument("--out", default=os.path.join(ROOT, "build/checks/flat_timing"))
 parser.add_argument("--timeout", type=int, default=1200, help="seconds for each session")
 arguments = parser.parse_args()

@@ -54,11 +54,26 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics
 
-# In shift, test_mode holds every clock gate's SE high, and OpenSTA then passes no edge
-# through the gate, which would leave every gated register untimed. The constant is
-# taken off test_mode, so that both of its values are timed.
-if {$::env(FLAT_MODE) eq "shift"} {
+# Test pins in shift
+#
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so the
+# constants on scan_en and test_mode, which reach the gates' SE pins, would leave every
+# gated register without a clock. Both ports are freed, and each scan flop's own SE pin
+# is held at 1 in their place, so that the flops still shift. The SRAMs' enables, which
+# scan_en also reaches, are then timed at both of its values.
+set held_scan_flops 0
+if {$::env(FLAT_MODE) eq "shift" && ![info exists ::env(FLAT_KEEP_SCAN_EN)]} {
   unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach cell [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] {
+    lappend scan_enables [get_pins [get_full_name $cell]/SE]
+  }
+  if {[llength $scan_enables] == 0} {
+    error "Flat timing: no scan flop found to hold in shift"
+  }
+  set_case_analysis 1 $scan_enables
+  set held_scan_flops [llength $scan_enables]
 }
 
 # The SRAM has a typical view only. The bank group's constraints derate it by 10%, and
@@ -102,6 +117,27 @@ foreach line [split $annotation "\n"] {
     }
     puts $out "driver\t$section\t$name\t$loads"
   }
+}
+
+# Registers without a clock
+#
+# A clock pin that no rising or no falling edge of any clock reaches belongs to a
+# register whose paths this session does not time.
+set unclocked {}
+set clock_pin_count 0
+foreach pin [all_registers -clock_pins] {
+  incr clock_pin_count
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set arrival [get_property $pin $property]
+    if {$arrival eq "INF" || $arrival eq "-INF" || abs($arrival) > 1e9} {
+      lappend unclocked [get_full_name $pin]
+      break
+    }
+  }
+}
+puts $out "clocking\t$clock_pin_count\t[llength $unclocked]\t$held_scan_flops"
+foreach pin [lrange $unclocked 0 49] {
+  puts $out "unclocked\t$pin"
 }
 
 # Slack of every endpoint: register and macro data pins, and output ports

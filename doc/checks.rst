@@ -184,16 +184,22 @@ hold at the fast corner, in both ``func`` and ``shift``, with the top's SDC and
 loads, all SPEF files are read again after it. Two settings are added on top of
 the top's SDC:
 
-- In ``shift``, the case analysis on ``test_mode`` is removed, so that the gated
-  registers are timed. With ``test_mode`` held high, OpenSTA passes no edge
-  through the clock gates. Both values of ``test_mode`` are then timed, which
-  can only add paths.
+- In ``shift``, the case analysis on ``scan_en`` and ``test_mode`` is removed,
+  and the ``SE`` pin of each scan flop is held at 1 in its place. OpenSTA
+  passes no rising edge through a clock gate whose ``SE`` is held at 1, and the
+  gates' ``SE`` pins are driven by ``scan_en`` (the gates that synthesis infers)
+  or ``test_mode`` (the root and SRAM gates). The session therefore times the
+  shift paths through every register, gated ones included, from ``scan_in`` to
+  the first flop of each chain and from the last flop to ``scan_out``. Both
+  values of the two ports are timed where they reach other pins, such as the
+  SRAMs' enables, which can only add paths.
 - The SRAM gets the bank group's 10% derate on its typical-only view, which the
   top's SDC cannot set because the top has no SRAM of its own.
 
 Each session gives the endpoints of each level and instance, with the worst and
 total negative slack, the number of endpoints that no clock reaches or that a
-constant removes, the level's own slack from its sign-off run
+constant removes, the number of register clock pins that no rising or no
+falling clock edge reaches, the level's own slack from its sign-off run
 (``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` in its
 ``report.json``), and the difference. It also lists the worst paths through
 each partition's pins. Full reports of the worst paths are written beside the
@@ -201,9 +207,9 @@ summary (``MODE_CORNER.rpt``).
 
 The run fails on a missing netlist, SPEF, SDC or Liberty file, a module that
 does not link, a line of a session's output that it cannot read, a crash or a
-time-out (1,200 s a session), and on more than 10 driven nets that are not fully
-annotated. Drivers whose output has no load (the clock tree's dummy loads and
-unused partition outputs) have no net to extract and are counted apart. It also
+time-out (1,200 s a session), on more than 10 driven nets that are not fully
+annotated, and on any register without a clock, in either mode. Drivers whose
+output has no load (the clock tree's dummy loads and unused partition outputs) have no net to extract and are counted apart. It also
 fails on negative slack and on a level whose sign-off figure is missing, unless
 ``--report-only`` is given, which lists both as not judged. A session takes
 about two minutes at 107,000 cells.
@@ -318,7 +324,9 @@ What it leaves out:
 - The solver's node voltages are taken as they are. The top's cells next to
   the lane's node carry part of that point's drop, so we expect their figure to
   read high there, but no run with a distributed load has measured it.
-- Power is the sign-off run's, with each partition's power from its own run.
+- Power is the sign-off run's over the workload's busy window (``[power]``
+  ``from_ns`` and ``to_ns`` in each level's configuration), with each
+  partition's power from its own run over the same window.
 
 The top's first pass, ``signoff run --only ir`` with the bump array, gave these
 figures:
@@ -411,8 +419,10 @@ Running the checks
      - Flat timing of the ``4_1_cts`` databases (``FLAT_STAGE``) with estimated
        parasitics, slack reported only
    * - ``make flat-timing-bad``
-     - Must fail twice on the output of ``flat-timing-placed``: the lane's SPEF
-       missing, and the bank group's SPEF read for the lane
+     - Must fail three times on the output of ``flat-timing-placed``: the lane's
+       SPEF missing, the bank group's SPEF read for the lane, and ``shift`` with
+       the constant left on ``scan_en`` (``--keep-scan-en``), which leaves the
+       gated registers without a clock
    * - ``make idle-power``
      - Idle against busy standard-cell power on the newest database of each
        level, with the top's netlist when it fits (``IDLE_POWER_TOP=on`` or

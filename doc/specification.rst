@@ -809,7 +809,8 @@ partition may drop 0.8% (5.6 mV) from its pins to its cells, and the top 2.2%
 top's feed points are the chip's power bumps, one bump of each rail every 50 um
 in both directions, the densest array that the requirements allow. Each bump is
 modelled by source points under its pad on the M9 straps. Integration notes
-give the array as delivered.
+give the array as delivered. Every level's drop is taken at full load, with the
+power of the workload's busy window of back-to-back loads and stores.
 
 The fakeram's Liberty has only a typical view, and all SRAM figures here are
 estimates. It gives 1.345 pJ per clock edge, 2.69 mW for a macro clocked every

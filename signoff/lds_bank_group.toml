@@ -42,3 +42,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Power and IR drop over the workload's busy window, the full load of the specification
+# (Power and IR), not over the whole run with its idle window
+[power]
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"

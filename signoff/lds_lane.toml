@@ -65,3 +65,9 @@ reason = "bits 1:0 of each lane's address and of the offset select a byte within
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane has no root or SRAM clock gate, and its inferred register-level gates take scan_en as their test enable"
+
+# Power and IR drop over the workload's busy window, the full load of the specification
+# (Power and IR), not over the whole run with its idle window
+[power]
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
