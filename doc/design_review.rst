@@ -243,7 +243,7 @@ Findings from the runs
      - moderate
      - RTL change after the freeze, for this case: after its reset the ring node acknowledges the first snapshot request without capturing it, so that the core loads its holding registers afresh and the first shadow after the release holds a count from after it (Specification, Crossings). The snapshot handshake is the only crossing that keeps state across one domain's reset, and a core reset alone is held long enough for the ring side to follow the request back to zero (Interface, Resets).
      - Bench ``+test=counters``, which fails at edges 6 to 8 after each of its six ring resets on the RTL before the change; the top's thirteenth pass
-     - fixed in the RTL
+     - fixed: the counters case passes on the new RTL, and the top of the thirteenth pass was built and signed off on it (setup -4.2 ps and two routing markers open, signoff/pending)
 
 Second review of the plan
 =========================

@@ -579,6 +579,39 @@ estimates.
      - 3,001.1
      - e4edba8
      - Twelfth pass: port delays on routed wires, scan hold at the top, far leaves, the bank group's SRAM rows, routed repair
+   * - bank-group-thirteenth-pass
+     - lds_bank_group
+     - release build from an empty folder, the twelfth pass's flow (the same layout); sign-off with power and drop over the workload's busy window (SRAM paths and power are estimates)
+     - +10.3
+     - 0
+     - +0.8
+     - 16
+     - 0
+     - 2,401.2
+     - 5b906ef (build), f995d0e (sign-off)
+     - Thirteenth pass: the ring node's snapshot after a ring reset, power at full load, flat shift timing, coverage in CI
+   * - lane-thirteenth-pass
+     - lds_lane
+     - release build from an empty folder with the routed ECO of 5e15266 (the same layout as lane-twelfth-eco); sign-off over the busy window
+     - +0.5
+     - 0
+     - +0.5
+     - 0
+     - 5
+     - 3,990.3
+     - 5b906ef (build), f995d0e (sign-off)
+     - Thirteenth pass: the ring node's snapshot after a ring reset, power at full load, flat shift timing, coverage in CI
+   * - top-thirteenth-pass
+     - lds_top
+     - release build from an empty folder on those partitions' views, with the ring node's snapshot change; detailed route to pass 12 at 8 threads (2 markers), timing ECO, fill, GDS, sign-off over the busy window
+     - -4.2
+     - -4.6
+     - +3.7 (shift), +7.2 (func)
+     - 0
+     - 2
+     - 3,013.9
+     - f995d0e
+     - Thirteenth pass: the ring node's snapshot after a ring reset, power at full load, flat shift timing, coverage in CI
 
 Records
 =======
@@ -607,5 +640,6 @@ Records
 - Tenth pass: density screens at the lane's pin edge, and a release build
 - Eleventh pass: hold budget at the bank group's inputs, lane slews, leaves and slow lane outputs
 - Twelfth pass: port delays on routed wires, scan hold at the top, far leaves, the bank group's SRAM rows, routed repair
+- Thirteenth pass: the ring node's snapshot after a ring reset, power at full load, flat shift timing, coverage in CI
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

@@ -14,7 +14,7 @@ lds_bank_group,excepted_endpoints,0
 lds_bank_group,exceptions,4
 lds_bank_group,hold_slack_ns,0.000806
 lds_bank_group,period_ns,1
-lds_bank_group,power_mw,12.3685
+lds_bank_group,power_mw,25.711
 lds_bank_group,setup_slack_ns,0.010253
 lds_bank_group,synth_cells,15282
 lds_bank_group,timed_endpoints,8926
@@ -34,7 +34,7 @@ lds_lane,excepted_endpoints,0
 lds_lane,exceptions,4
 lds_lane,hold_slack_ns,0.000521
 lds_lane,period_ns,1
-lds_lane,power_mw,11.9205
+lds_lane,power_mw,22.143
 lds_lane,setup_slack_ns,0.000517
 lds_lane,synth_cells,18434
 lds_lane,timed_endpoints,24854
@@ -47,16 +47,16 @@ lds_top,bench_idle_start_ns,4011
 lds_top,bench_load_latency,9
 lds_top,bench_permute_issue_cycles,4
 lds_top,bench_wave_issue_cycles,2
-lds_top,cell_area_um2,2995.94
+lds_top,cell_area_um2,3013.93
 lds_top,core_area_um2,61789.5
 lds_top,die_area_um2,61848.4
 lds_top,excepted_endpoints,460
 lds_top,exceptions,12
-lds_top,hold_slack_ns,0.009951
+lds_top,hold_slack_ns,0.003693
 lds_top,max_delays_ns,1
 lds_top,period_ns,1
-lds_top,power_mw,73.2014
-lds_top,setup_slack_ns,0.00646
-lds_top,synth_cells,10637
+lds_top,power_mw,145.464
+lds_top,setup_slack_ns,-0.004247
+lds_top,synth_cells,10645
 lds_top,timed_endpoints,28798
 lds_top,wire_length_um,536459

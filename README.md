@@ -9,7 +9,7 @@ It is built in ASAP7 for 1.0 GHz at the slow corner, as four hardened bank
 groups (`lds_bank_group`), one lane partition (`lds_lane`) and the top
 (`lds_top`).
 
-![Routed top, twelfth pass: the lane strip between the two rows of bank groups (grey), with the top's own wiring in the 19.5 um channels and the gaps between the groups](runs/images/top_routed_twelfth.png)
+![Routed top, thirteenth pass: the lane strip between the two rows of bank groups (grey), with the top's own wiring in the 19.5 um channels and the gaps between the groups](runs/images/top_routed_thirteenth.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); the run records are in `runs/`.
@@ -23,24 +23,24 @@ on the partitions' clock-tree views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group +10.3 ps (SRAM paths are estimates); lane partition +0.5 ps (the release build's wires with the ECO of 5e15266; the release build's own lane -14.4 ps on 3 request-side endpoints); top +6.5 ps; flat across the levels -33.7 ps on 22 request inputs into the lane's E0 registers (on the release build's lane) | bank-group-twelfth-pass, e4edba8; lane-twelfth-eco, 5e15266; top-twelfth-pass, e4edba8; flat timing of the release build, e4edba8 |
-| Hold at FF | 8 ps uncertainty | bank group +0.8 ps (estimate); lane +0.5 ps; top +10.0 ps in func and in shift; flat across the levels -7.8 ps on 8 endpoints inside the lane | same runs |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group +10.3 ps (SRAM paths are estimates); lane partition +0.5 ps; top -4.2 ps on 3 request inputs into the lane's pins; flat across the levels -36.5 ps on 47 request inputs into the lane's E0 registers | bank-group-thirteenth-pass, lane-thirteenth-pass, top-thirteenth-pass and flat timing of the release build, f995d0e |
+| Hold at FF | 8 ps uncertainty | bank group +0.8 ps (estimate); lane +0.5 ps; top +7.2 ps in func and +3.7 ps in shift; flat across the levels -1.0 ps on 1 endpoint inside the lane, in func and in shift | same runs |
 | Ring clock | 100 MHz, asynchronous | constrained; crossings bounded to 1 ns, the ring chains' scan pins on `ring_clk` (early run passes) | `signoff --early` at the top, 2cab81c |
 | Modes | func and shift | both constrained at every level (early runs pass) | `signoff --early`, 2cab81c |
 | Port budgets | request 450 ps in, return 500 ps out, ring 4 ns | in the SDC, held by sign-off's `sdc` check (early run passes) | `signoff --early` at the top, 2cab81c |
 | Load latency, conflict-free | at most 12 cycles | 9 | bench `+test=workload`, 917cca5 |
 | Conflict-free wave32 issue | at most 2.0 cycles | 2.0 | bench `+test=workload`, 917cca5 |
 | Permute issue | at most 4.0 cycles | 4.0 | bench `+test=workload`, 917cca5 |
-| Idle power | at most 15% of full load | 7.6% of standard-cell power on the final databases at the typical corner, SRAMs left out of the ratio (`make checks`) | release build of the twelfth pass, e4edba8 |
+| Idle power | at most 15% of full load | 7.7% of standard-cell power on the final databases at the typical corner, SRAMs left out of the ratio (`make checks`) | release build of the thirteenth pass, f995d0e |
 | SLVT share | at most 28% of cells | bank group 0%, lane 4.4% at placement (first floorplan) | floorplan check, 2861135 |
 | Utilization at placement | 52% bank group, 50% lane | lane 49.6% at 210 x 35 um (56.1% after the tree); bank group 48.0% at 99 x 102.5 um, pending | lane-cts, eb39d48; floorplan check, d5e2108 |
 | Channels between partitions | plain channels at most 12 um | 11.88 um between the columns (plain); 19.5 um beside the lane strip, where the channels hold the top's pipeline registers and root gates (review table) | top floorplan check on top-ninth-pass, 405a9b2 |
 | Top outline | 1.3 : 1 | 218.16 x 283.5 um, 1.2995 : 1 | top floorplan check on top-ninth-pass, 405a9b2 |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions; the top's router has M8 at zero capacity and detailed routing stops at M7; the top's side margins beside the groups carry no M3 or M5 | 0b45a48, c693ea6 |
-| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top) | bank group 1.229% on VSS and 0.718% on VDD (8.6 mV at 12.4 mW), pending; lane 0.52%; top: the command reads 3.79% at the lane's single node (`tool:` row), and the top's own cells read 1.157% on VDD and 1.066% on VSS (`checks/top_ir.py`) | bank-group-twelfth-pass, lane-twelfth-pass, top-twelfth-pass, e4edba8 |
+| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top), at full load | over the workload's busy window: bank group 2.234% on VSS and 1.314% on VDD (15.6 mV at 25.71 mW, an estimate on the SRAM's typical-only model), pending; lane 0.967% on VSS and 0.904% on VDD, pending; top: the command reads 7.02% at the lane's single node (`tool:` row), and the top's own cells read 2.244% on VSS, pending, and 1.824% on VDD (`checks/top_ir.py`) | bank-group-thirteenth-pass, lane-thirteenth-pass, top-thirteenth-pass, f995d0e |
 | Size | about 107,000 placed cells, 64 SRAMs | synthesis 4 x 15,282 + 18,434 + 10,637 cells; 64 SRAMs | bank-group-third-pass, lane-third-pass, top-third-pass |
 | Coverage | 90% of lines and branches | 100% and 100% at every level (top 352 lines and 109 branches, lane 175 and 57, bank group 61 and 13) | `make coverage` in CI, 47f3bc9 |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 17 of 20; lane partition 29 of 30, 16 of 20 | `signoff --only mutants`, 917cca5 (top) and 7a67e47 (lane) |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; lane partition 29 of 30, 16 of 20 | `make mutants` in CI, 47f3bc9 (top); `signoff --only mutants`, 7a67e47 (lane) |
 
 ## Status
 
@@ -50,49 +50,57 @@ top's GDS, netlist, one SPEF and the SDC, and each partition's GDS, LEF
 abstract and Liberty views at the slow, typical and fast corners (Integration
 notes, Views). Revision b0 is not built yet (there is no ECO script for its
 valid bits, no b0 sign-off configuration and no b0 target), and neither are a
-LEF abstract and Liberty views of `lds_top` or SPEF files for each corner. The RTL is frozen from commit
-32c68cf, where the bench reaches 100% of lines and branches at every level;
-one later change, E7 without reset, has its reason in the review table.
-Nothing is signed off. Every level has been taken to GDS and through
-`signoff` (`runs/first_pass.rst` to `runs/twelfth_pass.rst`), and each miss
-stands in `signoff/pending`.
+LEF abstract and Liberty views of `lds_top` or SPEF files for each corner.
+The RTL is frozen from commit 32c68cf, where the bench reaches 100% of lines
+and branches at every level. Two later changes have their reasons in the
+review table: E7 without reset, and the ring node's first snapshot request
+after a ring reset acknowledged without a capture (47f3bc9). Nothing is
+signed off. Every level has been taken to GDS and through `signoff`
+(`runs/first_pass.rst` to `runs/thirteenth_pass.rst`), and each miss stands
+in `signoff/pending`.
 
-The twelfth pass (`runs/twelfth_pass.rst`) is one release build, `make -j3
-signoff` at e4edba8 from empty folders: both partitions, their views, the
-top on them, sign-off of every level and the project's own checks. The
-routed ECO of 5e15266 was then run on a copy of that build's lane, on the
-same wires, and signed off; the top was not rebuilt on it. The ECO after
-detailed routing swaps cells on failing setup paths (up to ten an endpoint),
-their capturing flops and clock gates, and the drivers of pins over the slew
-limit to a faster threshold voltage, and then cells on paths with less than
-10 ps of hold slack to a slower one where setup keeps 40 ps, which moves no
-wire.
+The thirteenth pass (`runs/thirteenth_pass.rst`) is one release build from
+empty folders, the steps of `make -j3 signoff` run by hand in a clone: both
+partitions (started at 5b906ef; the later commits change none of their
+flows' files), their views and sign-off runs at f995d0e, the top at f995d0e
+on those views with the ring node's change, its sign-off, and the project's
+own checks. Power and static drop are now taken over the workload's busy
+window at every level. The routed ECO swaps cells on failing setup paths (up
+to ten an endpoint), their capturing flops and clock gates, and the drivers
+of pins over the slew limit to a faster threshold voltage, and then cells on
+paths with less than 10 ps of hold slack to a slower one where setup keeps
+40 ps, which moves no wire.
 
 Open, with the run records and the review table:
 
 - The bank group meets setup (+10.3 ps) and hold (+0.8 ps, estimates on the
   SRAM's typical-only model), routes with no marker and passes lvs and drc
   in the deck's sampled windows. 22 pins miss the slew limit (342.6 ps at
-  FF), one clock pin the clock slew limit (82.2 ps at TT), and its drop is
-  1.229% on VSS against 0.8%; its utilization is 48.0% against 52%.
-- The lane partition meets setup (+0.5 ps) and hold (+0.5 ps) with the ECO
-  of 5e15266, and passes the port skew, clock slew and slew limits, but its
-  route ends with five markers, two of them shorts, so that routing, lvs and
-  drc fail.
-- The top meets setup (+6.5 ps) and hold (+10.0 ps) in both modes, routes
-  with no marker and passes lvs, drc in the deck's 128 sampled windows, the
-  port skew limit and `crossings`. One pin misses the slew limit by 7.1 ps
-  and one synchronizer flop the clock slew limit (104.2 ps at TT).
+  FF), one clock pin the clock slew limit (82.2 ps at TT), and its drop over
+  the busy window is 2.234% on VSS against 0.8%; its utilization is 48.0%
+  against 52%.
+- The lane partition meets setup (+0.5 ps) and hold (+0.5 ps) and passes
+  the port skew, clock slew and slew limits, but its route ends with five
+  markers, two of them shorts, so that routing, lvs and drc fail, and its
+  drop over the busy window is 0.967% on VSS against 0.8%.
+- The top misses setup by 4.2 ps on three request inputs into the lane's
+  pins and meets hold (+7.2 ps in func, +3.7 ps in shift). Its route stops
+  after pass 12 with two M4 spacing markers at bank group 2's edge; lvs, drc
+  in the deck's 128 sampled windows, `crossings` and the clock limits pass.
+  One pin misses the slew limit by 7.4 ps.
 - The top's `ir` figure is the drop at the one node into which the command
   puts the lane partition's whole current (`tool:` row). The project's own
-  check over the top's own cells stands in (`make top-ir`).
+  check over the top's own cells stands in (`make top-ir`), and it misses by
+  0.044 points on VSS at a south port buffer.
 - The clock report fails on the bank groups' SRAM clock pins, +65.5 ps from
-  the group's own mean and +51 to +53 ps from the block's. Flat timing on the
-  release build fails by 33.7 ps of setup and 7.8 ps of hold, all inside the
-  lane, 19.3 and 8.3 ps worse than that lane's own run; with the lane of the
-  ECO of 5e15266, by 31.5 ps of setup, 32.0 ps worse than that lane alone.
+  the group's own mean and +59.0 and +64.8 ps from the block's in groups 1
+  and 3. Flat timing fails by 36.5 ps of setup on request inputs into the
+  lane's E0 registers, 37.0 ps worse than the lane's own run, and by 1.0 ps
+  of hold on one lane endpoint. Its shift sessions now time every register,
+  gated ones included.
 - A routed repair of slew pins and routing markers was tried in both
-  partitions and left out of the flow (`runs/twelfth_pass.rst`).
+  partitions on the twelfth pass and left out of the flow
+  (`runs/twelfth_pass.rst`); it runs by hand at 5e15266 and later.
 
 The project's own checks are in `checks/` (`doc/checks.rst`): the four-state
 reset run, the scan shift run of every chain, the clock report, flat timing
