@@ -38,7 +38,7 @@ on the partitions' clock-tree views are estimates.
 | Top outline | 1.3 : 1 | 218.16 x 283.5 um, 1.2995 : 1 | top floorplan check on top-ninth-pass, 405a9b2 |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions; the top's router has M8 at zero capacity and detailed routing stops at M7; the top's side margins beside the groups carry no M3 or M5 | 0b45a48, c693ea6 |
 | Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top), at full load | over the workload's busy window: bank group 2.234% on VSS and 1.314% on VDD (15.6 mV at 25.71 mW, an estimate on the SRAM's typical-only model), pending; lane 0.967% on VSS and 0.904% on VDD, pending; top: the command reads 7.02% at the lane's single node (`tool:` row), and the top's own cells read 2.244% on VSS, pending, and 1.824% on VDD (`checks/top_ir.py`) | bank-group-thirteenth-pass, lane-thirteenth-pass, top-thirteenth-pass, f995d0e |
-| Size | about 107,000 placed cells, 64 SRAMs | synthesis 4 x 15,282 + 18,434 + 10,637 cells; 64 SRAMs | bank-group-third-pass, lane-third-pass, top-third-pass |
+| Size | about 107,000 placed cells, 64 SRAMs | synthesis 4 x 15,282 + 18,434 + 10,645 cells; 64 SRAMs | bank-group-thirteenth-pass, lane-thirteenth-pass, top-thirteenth-pass, f995d0e |
 | Coverage | 90% of lines and branches | 100% and 100% at every level (top 352 lines and 109 branches, lane 175 and 57, bank group 61 and 13) | `make coverage` in CI, 47f3bc9 |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; lane partition 29 of 30, 16 of 20 | `make mutants` in CI, 47f3bc9 (top); `signoff --only mutants`, 7a67e47 (lane) |
 
