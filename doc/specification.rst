@@ -625,7 +625,12 @@ pins, so that the request inputs into the lane have room after the outside's
 450 ps, and -20 ps for the four bank groups, whose SRAM clock pins lie 65 ps
 after their own registers. After global routing, and again on the routed
 wires, the balance buffers' threshold-voltage flavours trim each partition pin
-to within 4 ps of its aim. The gated branches pass one root gate (20 to 50 ps
+to within 2 ps of its aim. The stage gate takes its clock from the net of the
+lane's ``clk`` pin, at the end of the tree, so that the lane's two pins share
+the tree down to there and differ only in their own chains of balance buffers:
+paths inside the lane between ``clk`` and ``clk_stage`` then see a skew that
+tracks across the corners, and on-chip variation acts on the chains alone.
+The gated branches pass one root gate (20 to 50 ps
 at the slow corner, estimate) more than the ungated ones. The pairs that must
 meet across a branch boundary are lane E2 to top E3, top E3 to group E4, group
 E6 to top E7 and top E7 to lane E8, and inside the lane partition ``clk``
@@ -654,7 +659,8 @@ tree, behind their wrapper's gate, so that they arrive with the band's flops.
        the block's registers
 
 Measured values are late arrivals at SS from ``make clock-report`` on the
-routed databases of the top's fourteenth pass (record: Fourteenth pass). The
+routed databases of the top's fourteenth pass (record: Fourteenth pass), which
+was built before the stage gate's tap and with a trim to 4 ps. The
 clock report there still finds the SRAM pins of groups 0 and 1 0.8 and 0.9 ps
 beyond its 50 ps from the block's mean, and at FF the lane's ``clk_stage`` pin
 8.9 ps before its ``clk`` pin, which flat timing reads as hold misses inside

@@ -214,6 +214,43 @@ proc own_mean {branches clock_of clock} {
   return [expr {$sum / $count}]
 }
 
+# A clock gate that feeds a hardened block's second clock pin may take its clock from the
+# net of the block's first clock pin, given as pairs of gate and pin in BALANCE_GATE_TAP.
+# The two pins then share the tree down to that net, and the balance builds each pin's
+# chain from there. Paths inside the block between its two clocks see only the chains'
+# difference: on the top's fourteenth pass the stage gate hung on the tree 110 ps (at FF)
+# above the lane's clk pin, and its branch, a clock gate and seven buffers against
+# three large buffers and six small ones, arrived 8.9 ps before the clk pin at FF while
+# the two stood within 3.8 ps at SS. The gate keeps its place; only its clock wire
+# changes.
+if {[info exists ::env(BALANCE_GATE_TAP)] && $::env(BALANCE_GATE_TAP) ne ""} {
+  set block [ord::get_db_block]
+  foreach {gate_name pin_name} $::env(BALANCE_GATE_TAP) {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      utl::error FLW 770 "Clock balance: no clock gate $gate_name to tap."
+    }
+    set pin_inst [$block findInst [file dirname $pin_name]]
+    if {$pin_inst eq "NULL" || ![[$pin_inst getMaster] isBlock]} {
+      utl::error FLW 771 "Clock balance: no hardened block for the tap pin $pin_name."
+    }
+    set pin [$pin_inst findITerm [file tail $pin_name]]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      utl::error FLW 772 "Clock balance: the tap pin $pin_name has no net."
+    }
+    set tap_net [$pin getNet]
+    set driver [$tap_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 773 "Clock balance: the net of $pin_name has no driver."
+    }
+    set gate_clock [$gate findITerm CLK]
+    set old_net [$gate_clock getNet]
+    $gate_clock disconnect
+    $gate_clock connect $tap_net
+    utl::info FLW 774 "Clock balance: $gate_name clocked from [$tap_net getName], the net of $pin_name, in place of [$old_net getName]."
+  }
+}
+
 for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_parasitics -placement
   set branches [clock_branches]

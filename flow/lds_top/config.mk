@@ -106,7 +106,14 @@ export BALANCE_AIM = own_mean
 export BALANCE_BRANCH_SKEW = {block u_lane/clk} 22 {block u_lane/clk_stage} 22 \
   {block u_bank_group0/clk} -20 {block u_bank_group1/clk} -20 \
   {block u_bank_group2/clk} -20 {block u_bank_group3/clk} -20
-export CLOCK_TRIM_TOLERANCE = 4
+# The stage gate takes its clock from the net of the lane's clk pin, so that the lane's two
+# pins share the tree down to there and only their own chains differ
+# (flow/common/clock_balance.tcl).
+export BALANCE_GATE_TAP = u_gate_stage.u_icg u_lane/clk
+# Within 2 ps of the aim: with 4 ps the fourteenth pass left bank groups 0 and 1 at
+# -17.6 and -17.4 ps, and their SRAM pins 50.8 and 50.9 ps after the block's mean. A step
+# between the L and SL flavours of a balance buffer moves a pin about 2 ps at SS.
+export CLOCK_TRIM_TOLERANCE = 2
 
 # Hold repair after the tree needs about 3,300 buffers on the second pass: 2,285
 # endpoints, most of them partition outputs into E3 and E7 and the scan ports, which the

@@ -81,6 +81,12 @@ routed repair after the timing ECO puts a hold cell where the ECO's swaps
 cannot mend a miss. The partitions' flows are unchanged; their clock-tree
 stages come out identical with the new scripts.
 
+Since the fourteenth pass, the top's flow takes the stage gate's clock from the
+net of the lane's `clk` pin, so that the lane's two clock pins share the tree
+down to there, and trims each partition pin to within 2 ps of its aim. The
+figures below are those of the fourteenth pass, built by the flow of f637c0e;
+the flow with these two changes has not been run to sign-off at this commit.
+
 Open, with the run records and the review table:
 
 - The bank group meets setup (+10.3 ps) and hold (+0.8 ps, estimates on the
