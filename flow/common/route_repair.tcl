@@ -5,13 +5,14 @@
 # which extracts its wires in a session of its own. Detailed routing stops at its
 # last pass with what it has not cleared, and the swaps of the ECO cannot fix a pin whose
 # driver has no faster flavour. Here, on the routed wires:
-#   - repair_design buffers or resizes the drivers of pins over the slew limit;
+#   - a cell of type ROUTE_REPAIR_SLEW_CELL beside the driver of each net with a pin over
+#     the slew limit, or without that setting, repair_design on those drivers;
 #   - with ROUTE_REPAIR_HOLD_CELL set, a cell of that type goes at each hold endpoint
 #     still under 0 ps;
 #   - the new and resized cells are legalized with every other cell locked;
-#   - each net whose pins changed or moved, and each signal net that the router's last
-#     report names in a marker, loses its detailed wires and is routed again, the rest
-#     staying as they are.
+#   - each net whose pins changed or moved, each net of a cell beside those, and each
+#     signal net that the router's last report names in a marker, loses its detailed
+#     wires and is routed again, the rest staying as they are.
 # The database is written again only when something changed, so that a second run leaves
 # the finish stage as it is.
 #
@@ -126,7 +127,42 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 source_step_tcl PRE GLOBAL_ROUTE
 remove_fillers
 global_route -start_incremental
-if {[llength $slew_before] > 0} {
+# With ROUTE_REPAIR_SLEW_CELL set, each net of a pin over the limit gets one cell of that
+# type beside its driver, which then drives the net's wire and loads; without it,
+# repair_design buffers or resizes. repair_design has no parasitics here (EST-0027) and
+# judges the nets on wire load models: on the top's fifteenth pass it found 6 violations
+# on the scan enable's nets for the one pin that the routed wires put over the limit, and
+# the detailed route then stopped at a flop's SE pin without an access point (DRT-1231).
+if {[llength $slew_before] > 0 && [env_var_exists_and_non_empty ROUTE_REPAIR_SLEW_CELL]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set slew_nets {}
+  foreach pin_name $slew_before {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      utl::error FLW 788 "Route repair: the slew pin $pin_name is not a cell pin."
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[dict exists $slew_nets [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 789 "Route repair: the net of $pin_name has no cell driver."
+    }
+    dict set slew_nets [$net getName] 1
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell $::env(ROUTE_REPAIR_SLEW_CELL) -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name route_slew_ -net_name route_slew_net_
+    puts "Route repair: [$net getName] ($pin_name over the slew limit) gets a $::env(ROUTE_REPAIR_SLEW_CELL) beside its driver"
+  }
+} elseif {[llength $slew_before] > 0} {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }
 
@@ -194,6 +230,64 @@ foreach inst [$block getInsts] {
 }
 foreach name $marker_nets {
   dict set touched $name 1
+}
+
+# Cells beside a new or moved cell lose their wires too. The router takes the pins' access
+# points afresh beside a changed cell, and an untouched neighbour whose old wires block
+# them stops it: on the top's fifteenth pass six slew buffers stopped the detailed route
+# at u_request_pipe2.xbar_req_row[34]/SE (DRT-1231), as 124 cells had stopped the bank
+# group's at ret_bank2[5]/SE on the twelfth. Neighbours are the cells whose outline comes
+# within one row height of a changed cell's.
+set reach [[lindex [$block getRows] 0] getSite]
+set reach [$reach getHeight]
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set neighbour_nets 0
+if {[llength $changed_boxes] > 0} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $changed_boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] 1
+          incr neighbour_nets
+        }
+      }
+      break
+    }
+  }
+}
+puts "Route repair: $neighbour_nets nets of the changed cells' neighbours routed again as well"
+
+# Pins named in ROUTE_REPAIR_ACCESS_PINS have their nets routed again too, whenever
+# something changes. The router takes every pin's access points afresh, and one whose old
+# wires block them stops it, however far from the changes (DRT-1231).
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_ACCESS_PINS] && [dict size $touched] > 0} {
+  foreach pin_name $::env(ROUTE_REPAIR_ACCESS_PINS) {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      utl::error FLW 790 "Route repair: no pin $pin_name for ROUTE_REPAIR_ACCESS_PINS."
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set touched [$net getName] 1
+    puts "Route repair: [$net getName] of $pin_name routed again"
+  }
 }
 puts "Route repair: $changed_cells new, resized or moved cells; [dict size $touched] nets to route again"
 if {[dict size $touched] == 0} {

@@ -83,9 +83,11 @@ stages come out identical with the new scripts.
 
 Since the fourteenth pass, the top's flow takes the stage gate's clock from the
 net of the lane's `clk` pin, so that the lane's two clock pins share the tree
-down to there, and trims each partition pin to within 2 ps of its aim. The
-figures below are those of the fourteenth pass, built by the flow of f637c0e;
-the flow with these two changes has not been run to sign-off at this commit.
+down to there, and trims each partition pin to within 2 ps of its aim; its
+routed repair buffers a net with a pin over the slew limit at its driver and
+routes the nets of the changed cells' neighbours again. The figures below are
+those of the fourteenth pass, built by the flow of f637c0e; the flow with these
+changes has not been run to sign-off at this commit.
 
 Open, with the run records and the review table:
 
