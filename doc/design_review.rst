@@ -249,6 +249,11 @@ Findings from the runs
      - The balance takes its aims afresh in every round and delays a branch only where the buffer delays it alone (``BALANCE_AIM = own_mean``), each partition pin is aimed at the mean of the top's own registers plus a set skew (lane +22 ps, bank groups -20 ps) and trimmed to within 4 ps of it by the balance buffers' flavours after global routing and on the routed wires, a strip of 0.2 um beside each partition's side edges is kept clear of M2, M4 and M6, and a routed repair puts a hold cell at an endpoint that the ECO's swaps cannot mend. The partitions' flows are unchanged (their clock-tree databases come out identical).
      - The top's fourteenth pass (sign-off, clock report, flat timing)
      - open: setup (+8.2 ps), hold (+7.6 ps in func, +0.05 ps in shift) and routing (no marker) pass at sign-off; flat setup reads -28.5 ps and the SRAM pins +47.6 to +50.9 ps; flat hold misses by 12.8 ps inside the lane, where ``clk_stage`` arrives 8.9 ps before ``clk`` at FF (record: Fourteenth pass)
+   * - Flat timing of the top's fourteenth pass missed hold by 12.8 ps on paths inside the lane from its ``clk_stage`` registers to its ``clk`` registers, which the lane's own run times with both pins at one arrival. The stage gate hung on the tree 110 ps (at FF) above the lane's ``clk`` pin, and its branch, a clock gate and seven small buffers against three large buffers and six small ones, slows down more at SS: trimmed together at SS, ``clk_stage`` arrived 8.9 ps before ``clk`` at FF, and on-chip variation acted on the whole separate branch. The trim's 4 ps tolerance left bank groups 0 and 1 2.5 ps late, and their SRAM pins 50.8 and 50.9 ps after the block's mean.
+     - moderate
+     - The stage gate takes its clock from the net of the lane's ``clk`` pin (``BALANCE_GATE_TAP``), so that the lane's two pins share the tree down to there and differ only in their own balance chains, and the trim stops at 2 ps (Specification, Balance). The top's routed repair buffers a net with a pin over the slew limit at its driver, and routes the nets of the changed cells' neighbours again.
+     - The top's fifteenth pass (sign-off, clock report, flat timing)
+     - open: flat hold reads -1.0 ps on one lane path, with the lane pins 1.6 ps apart at FF, and -0.8 ps on one input of bank group 1; each group's SRAM pins are at or under their twelfth-pass figure (+46.2 to +51.4 ps, groups 2 and 3 over 50); flat setup reads -32.4 ps, 0.9 ps short of the twelfth pass, with the lane's ``clk`` pin trimmed to 21.8 ps after the top's own mean; sign-off setup +8.4 ps, hold +5.6 and +4.9 ps, no routing marker (record: Fifteenth pass)
 
 Second review of the plan
 =========================

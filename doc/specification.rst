@@ -646,25 +646,23 @@ tree, behind their wrapper's gate, so that they arrive with the band's flops.
      - Measured
    * - ``lds_bank_group`` ``clk``
      - from its timing view
-     - pins at 443.9 to 447.2 ps from ``clk``; 222.6 / 296.6 / 336.3 ps (min /
+     - pins at 440.2 to 445.4 ps from ``clk``; 222.6 / 296.6 / 336.3 ps (min /
        mean / max) from the pin to its registers, SRAM pins 65.5 ps after the
        registers' mean
    * - ``lds_lane`` ``clk`` and ``clk_stage``
      - from its timing view
-     - pins at 502.7 and 498.9 ps; 257.1 / 287.1 / 338.7 and 246.8 / 283.8 /
+     - pins at 498.3 and 497.4 ps; 257.1 / 287.1 / 338.7 and 246.8 / 283.8 /
        316.6 ps to its registers
    * - ``lds_top`` registers
      - balanced among themselves, the partitions aimed at their mean
-     - branch means 742.9 to 760.8 ps from ``clk``, against 758.3 ps for all
+     - branch means 743.6 to 754.3 ps from ``clk``, against 756.1 ps for all
        the block's registers
 
 Measured values are late arrivals at SS from ``make clock-report`` on the
-routed databases of the top's fourteenth pass (record: Fourteenth pass), which
-was built before the stage gate's tap and with a trim to 4 ps. The
-clock report there still finds the SRAM pins of groups 0 and 1 0.8 and 0.9 ps
-beyond its 50 ps from the block's mean, and at FF the lane's ``clk_stage`` pin
-8.9 ps before its ``clk`` pin, which flat timing reads as hold misses inside
-the lane (signoff/pending).
+routed databases of the top's fifteenth pass (record: Fifteenth pass). At FF
+the lane's ``clk_stage`` pin arrives 1.6 ps before its ``clk`` pin (303.9 and
+305.5 ps). The clock report still finds the SRAM pins of groups 2 and 3 0.2
+and 1.4 ps beyond its 50 ps from the block's mean (signoff/pending).
 
 Crossings
 ---------

@@ -62,7 +62,7 @@ route_eco_apply = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_eco_apply.tcl 
 # The routed repair (flow/common/route_repair.tcl, after route_repair_spef.tcl): buffers
 # for pins still over the slew limit, a hold cell at endpoints that the swaps could not
 # mend, and the last markers' nets routed again. The top runs it after its timing ECO, for
-# hold (flow/lds_top/top.mk); the partitions do not. On the twelfth pass, in the bank group its 22 slew pins took 124 new or resized
+# hold and slew (flow/lds_top/top.mk); the partitions do not. On the twelfth pass, in the bank group its 22 slew pins took 124 new or resized
 # cells and 226 nets to route again, and the detailed route stopped in its third iteration
 # on a pin that had lost its access point beside the new cells (DRT-1231,
 # ret_bank2[5]/SE); in the lane, routing the six nets of its five markers again left 172,

@@ -621,8 +621,19 @@ estimates.
      - 0
      - 0
      - 3,030.2
-     - this record's commit
+     - f637c0e
      - Fourteenth pass: the top's clock aims and trims, clear partition edges, a routed hold repair
+   * - top-fifteenth-pass
+     - lds_top
+     - from the thirteenth pass's placed top on the same partitions' views: the stage gate clocked from the net of the lane's clk pin, pins trimmed to 2 ps, detailed route to pass 6 at 8 threads (0 markers), timing ECO, routed slew repair (one cell, 0 markers), fill, GDS, sign-off
+     - +8.4
+     - 0
+     - +4.9 (shift), +5.6 (func)
+     - 0
+     - 0
+     - 3,034.7
+     - this record's commit
+     - Fifteenth pass: the stage gate on the lane's clock net, trims to 2 ps, a routed slew repair
 
 Records
 =======
@@ -653,5 +664,6 @@ Records
 - Twelfth pass: port delays on routed wires, scan hold at the top, far leaves, the bank group's SRAM rows, routed repair
 - Thirteenth pass: the ring node's snapshot after a ring reset, power at full load, flat shift timing, coverage in CI
 - Fourteenth pass: the top's clock aims and trims, clear partition edges, a routed hold repair
+- Fifteenth pass: the stage gate on the lane's clock net, trims to 2 ps, a routed slew repair
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

@@ -47,16 +47,16 @@ lds_top,bench_idle_start_ns,4011
 lds_top,bench_load_latency,9
 lds_top,bench_permute_issue_cycles,4
 lds_top,bench_wave_issue_cycles,2
-lds_top,cell_area_um2,3030.18
+lds_top,cell_area_um2,3034.68
 lds_top,core_area_um2,61789.5
 lds_top,die_area_um2,61848.4
 lds_top,excepted_endpoints,460
 lds_top,exceptions,12
-lds_top,hold_slack_ns,4.7e-05
+lds_top,hold_slack_ns,0.004855
 lds_top,max_delays_ns,1
 lds_top,period_ns,1
-lds_top,power_mw,145.504
-lds_top,setup_slack_ns,0.008156
+lds_top,power_mw,145.487
+lds_top,setup_slack_ns,0.008416
 lds_top,synth_cells,10645
 lds_top,timed_endpoints,28798
 lds_top,wire_length_um,536459

@@ -75,7 +75,8 @@ route-top: views-top
 	$(top_orfs) route
 
 # The routed repair follows the timing ECO: a cell at each hold endpoint that the swaps
-# could not mend (ROUTE_REPAIR_HOLD_CELL), and the nets it touches routed again.
+# could not mend (ROUTE_REPAIR_HOLD_CELL), one beside the driver of each net with a pin
+# over the slew limit (ROUTE_REPAIR_SLEW_CELL), and the nets it touches routed again.
 eco-top: route-top
 	$(top_orfs) $(route_eco)
 	$(top_orfs) $(route_eco_apply)
