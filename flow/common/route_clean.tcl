@@ -1,50 +1,126 @@
-# Detailed routing again on the routed database, for the markers that the route stage left
+# The route stage's last markers routed again on their own nets
 #
-# Runs on 5_route.odb after the route stage and before the timing ECO, which then reads
-# the new wires. The route stage stops at DETAILED_ROUTE_END_ITERATION with what it has
-# not cleared; here the router starts again from its first pass on the wires as they
-# stand, with the stage's own settings and ROUTE_CLEAN_END_ITERATION passes. Nothing is
-# destroyed first. The markers to clear are those of the newest report of the route
-# stage (5_route_drc.rpt), this stage (5_3_route_clean_drc.rpt) and the via trim that
-# follows it (5_3_route_via_trim_drc.rpt). The database is written again only when there
-# were markers and the new run ends with fewer, so that a second run leaves the later
-# stages as they are.
+# Runs after the via trim (route_via_trim.tcl), on its database (5_3_route_via_trim.odb)
+# and its report (5_3_route_via_trim_drc.rpt), and writes 5_route.odb, which the timing
+# ECO reads, and 5_3_route_clean_drc.rpt. The route stage stops at
+# DETAILED_ROUTE_END_ITERATION with the markers that it has not cleared. Here each signal
+# net that a marker names loses its detailed wires, and the router runs pass by pass:
+#   - a first, incremental pass, which routes the nets without wires and leaves every
+#     other wire as it stands;
+#   - up to ROUTE_CLEAN_PASSES repair passes in the router's marker mode, which rip up
+#     and reroute only the nets of each marker in a small window around it, with the
+#     window's tiling shifted and the cost of markers and of fixed shapes raised from
+#     pass to pass, until no marker is left.
+# The router's own schedule would go on with passes that rip up every net in every region
+# of the strip, and the timing met on the old wires would be lost. Supply nets keep
+# their wires: a marker between a signal and a supply shape is cleared by routing the
+# signal again.
+#
+# The clock tree's nets carry the tree builder's non-default rule (double spacing). Read
+# back from a routed database, the router's workers hold the rule's spacing against the
+# rails and the neighbours of some 70 such nets of the lane, about 140 markers on M1 and
+# M2 that its checker (drt::check_drc), sign-off's routing check and the kit's deck do
+# not find, and a marker pass would rework each of their regions. The rule is therefore
+# taken off those nets for the router's run and put back before the database is written;
+# their wires do not change.
+#
+# The stage's report is the router's own at its end: its incremental pass checks every
+# region of the strip, and each repair pass checks again where it works. With no signal
+# net in a marker, the database and the report are written as they were read.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_3_route_via_trim.odb 5_route.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-foreach name {ROUTE_CLEAN_END_ITERATION} {
+foreach name {ROUTE_CLEAN_PASSES} {
   if {![env_var_exists_and_non_empty $name]} {
-    utl::error FLW 800 "Route clean: $name is not set."
+    utl::error FLW 830 "Route clean: $name is not set."
   }
 }
 
-proc count_markers {report} {
+# Markers of a report: {type layer {x1 y1 x2 y2} {nets} text}, box in database units
+proc clean_read_markers {report} {
   if {![file readable $report]} {
-    utl::error FLW 801 "Route clean: cannot read $report."
+    utl::error FLW 831 "Route clean: cannot read $report."
   }
   set stream [open $report]
-  set count 0
-  foreach line [split [read $stream] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr count
+  set lines [split [read $stream] \n]
+  close $stream
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  set markers {}
+  set type ""
+  foreach line $lines {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set nets {}
+      set text $line
+      continue
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      append text \n$line
+      # Words, not a Tcl list: the report escapes a bus bit's brackets (e1_bank\[43\]) as
+      # the database names it, and list parsing would drop the backslashes.
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend nets $name
+        }
+      }
+      continue
+    }
+    if {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+           $line -> x1 y1 x2 y2 layer]} {
+      append text \n$line
+      lappend markers [list $type $layer [list [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] \
+        [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]] $nets $text]
+      continue
+    }
+    if {[string trim $line] ne ""} {
+      utl::error FLW 832 "Route clean: cannot read the line '$line' of $report."
     }
   }
-  close $stream
-  return $count
+  return $markers
 }
 
-set report $::env(REPORTS_DIR)/5_3_route_clean_drc.rpt
-set newest $::env(REPORTS_DIR)/5_route_drc.rpt
-foreach name {5_3_route_clean_drc.rpt 5_3_route_via_trim_drc.rpt} {
-  set path $::env(REPORTS_DIR)/$name
-  if {[file exists $path] && [file mtime $path] >= [file mtime $newest]} {
-    set newest $path
+proc clean_find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
   }
+  if {$net eq "NULL"} {
+    utl::error FLW 833 "Route clean: the marker's net $name is not in the database."
+  }
+  return $net
 }
-set before [count_markers $newest]
-puts "Route clean: $before markers in [file tail $newest]"
-if {$before == 0} {
-  puts "Route clean: nothing to clean, the database stays as it is"
+
+# Signal nets of a list of markers that are not yet in the dictionary of routed nets
+proc clean_marker_nets {markers routed_name} {
+  upvar 1 $routed_name routed
+  set names {}
+  foreach marker $markers {
+    foreach name [lindex $marker 3] {
+      set net [clean_find_net $name]
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [$net getName]
+      if {![dict exists $routed $name] && $name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  return $names
+}
+
+set source_report $::env(REPORTS_DIR)/5_3_route_via_trim_drc.rpt
+set report $::env(REPORTS_DIR)/5_3_route_clean_drc.rpt
+set markers [clean_read_markers $source_report]
+puts "Route clean: [llength $markers] markers in [file tail $source_report]"
+set routed [dict create]
+set names [clean_marker_nets $markers routed]
+if {[llength $names] == 0} {
+  puts "Route clean: no signal net in a marker, the database is written as it was read"
+  file copy -force $source_report $report
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 
@@ -52,18 +128,57 @@ set_thread_count $::env(NUM_CORES)
 source $::env(PROJECT_DIR)/flow/common/route_arguments.tcl
 set arguments [route_stage_arguments]
 source_step_tcl PRE DETAIL_ROUTE
-set attempt $::env(REPORTS_DIR)/5_3_route_clean_attempt_drc.rpt
-log_cmd detailed_route -output_drc $attempt -output_maze $::env(RESULTS_DIR)/maze_clean.log \
-  -droute_end_iter $::env(ROUTE_CLEAN_END_ITERATION) -verbose 1 {*}$arguments
+puts "Route clean: [llength $names] nets routed again: [join $names {, }]"
+foreach name $names {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  dict set routed $name 1
+}
+set rules [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "Route clean: the non-default rule taken off [dict size $rules] nets for the router's run"
+
+# The router's passes (arguments as FlexDR's SearchRepairArgs: window size in global-route
+# cells, window offset, maze iterations, costs of markers in the window, of the markers
+# of earlier passes and of fixed shapes, the decay of marker costs, the rip-up mode (3
+# incremental, 0 markers' nets) and whether to follow the guides)
+set shape_cost 8
+set marker_cost 32
+set router_report $::env(REPORTS_DIR)/5_3_route_clean_router.rpt
+log_cmd detailed_route -single_step_dr -output_drc $router_report \
+  -output_maze $::env(RESULTS_DIR)/maze_clean.log -verbose 1 {*}$arguments
+drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1
+set count [detailed_route_num_drvs]
+puts "Route clean: $count markers after the incremental pass"
+set offsets {0 -2 -4 -6 -1 -3 -5}
+for {set pass 1} {$pass <= $::env(ROUTE_CLEAN_PASSES) && $count > 0} {incr pass} {
+  set offset [lindex $offsets [expr {($pass - 1) % [llength $offsets]}]]
+  drt::step_dr 7 $offset 8 [expr {$shape_cost * (1 + $pass)}] [expr {$marker_cost * (1 + $pass / 2)}] \
+    [expr {$shape_cost * (1 + $pass)}] 0.95 0 0
+  set count [detailed_route_num_drvs]
+  puts "Route clean: $count markers after repair pass $pass"
+}
+drt::step_end
 if {![design_is_routed]} {
-  utl::error FLW 802 "Route clean: the design has unrouted nets."
+  utl::error FLW 834 "Route clean: the design has unrouted nets."
 }
-set after [count_markers $attempt]
-puts "Route clean: $after markers after $::env(ROUTE_CLEAN_END_ITERATION) passes, against $before"
-if {$after >= $before} {
-  puts "Route clean: no fewer markers, the database stays as it is"
-  exit
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
 }
+
+# The router's report holds the markers of the whole strip: its incremental pass checks
+# every region, and each repair pass checks again where it works.
+set after [llength [clean_read_markers $router_report]]
+file copy -force $router_report $report
+puts "Route clean: [dict size $routed] nets routed again; $after markers left, against [llength $markers]"
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file rename -force $attempt $report

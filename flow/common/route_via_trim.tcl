@@ -1,27 +1,34 @@
-# Supply via stacks narrowed beside the router's last M3 markers
+# Supply via stacks narrowed or removed beside the route stage's last markers
 #
-# Runs after route_clean.tcl on 5_route.odb. The grid joins each M2 rail to the M5 straps
-# through a stack whose M2-M3 via has three cuts in a row and whose M3-M4 via has two, so
-# its M3 pad is 90 nm wide and takes the tracks on both sides of the strap's centre. A
-# signal that must pass beside it on the next M3 track stands 15 nm from the pad, and
-# the router could not move every such wire: on the lane's sixteenth pass one was left
-# after the route stage and the clean stage, between _08676_ and a VDD stack at
-# (117.2, 12.7) um, where that net joins two cells under the strap pair. Here each
-# generated M2-M3 or M3-M4 via of a supply net whose M3 shape comes within 18 nm of an M3
-# marker's box is replaced by the kit's single-cut via (VIA23, VIA34) at the same origin,
-# whose M3 pad is 18 nm wide on the centre track, and the grid's own M3 rectangle that
-# covered the old pads goes with them. The stack keeps its M4-M5 via and its rail, and
-# only the named stacks change.
+# Runs first after the route stage, on its database (5_3_fillcell.odb) and its last
+# report (5_route_drc.rpt), and writes 5_3_route_via_trim.odb and
+# 5_3_route_via_trim_drc.rpt, which the clean stage (route_clean.tcl) reads. The grid
+# joins each M2 rail to the M5 straps through a stack whose M2-M3 via has three cuts in a
+# row and whose M3-M4 via has two, so its M3 pad is 90 nm wide and takes the tracks on
+# both sides of the strap's centre. A signal that must pass beside it on the next M3
+# track stands 15 nm from the pad, against the kit's 18 nm, and the router cannot always
+# move it: where a net joins two cells that stand directly under a strap pair, its pins
+# leave it no other track. Here each generated M2-M3 or M3-M4 via of a supply net whose
+# M3 shape comes within 18 nm of an M3 marker's box is replaced by the kit's single-cut
+# via (VIA23, VIA34) at the same origin, whose M3 pad is 18 nm wide on the centre track,
+# and the grid's own M3 rectangle that covered the old pads goes with them. The stack
+# keeps its M4-M5 via and its rail, only the named stacks change, and no signal wire
+# moves.
 #
-# The markers are those of the newest report of the route stage (5_route_drc.rpt), the
-# clean stage (5_3_route_clean_drc.rpt) and this stage (5_3_route_via_trim_drc.rpt).
-# After the change the router's checker runs in a box 1 um around each changed stack; a
+# A marker on M4 between a signal and a supply stack's M4 pad is a signal on the M4
+# track through the stack's centre, which the router does not move: each net that its
+# repair passes routed in the place of the lane's one such short took the same track.
+# That stack is removed whole (its vias from M2 to M5 and the grid's M3 and M4
+# rectangles within their pads); its rail keeps the stacks at the other straps.
+#
+# After the changes the router's checker runs in a box 1 um around each changed stack; a
 # marker on the box's edge is the checker's own at a cut shape and is left out, as
 # sign-off's routing check leaves out those at its tiles' edges. The new report is the
-# old one's markers outside the boxes and the checker's inside them. The database is
-# written again only when a via changed.
+# old one's markers outside the boxes and the checker's inside them. With no via to
+# change, the database and the report are written as they were read, so that the stages
+# after it always find their inputs.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -66,27 +73,13 @@ proc read_markers {report} {
   return $markers
 }
 
-proc newest_report {} {
-  set newest ""
-  foreach name {5_route_drc.rpt 5_3_route_clean_drc.rpt 5_3_route_via_trim_drc.rpt} {
-    set path $::env(REPORTS_DIR)/$name
-    if {[file exists $path] && ($newest eq "" || [file mtime $path] >= [file mtime $newest])} {
-      set newest $path
-    }
-  }
-  if {$newest eq ""} {
-    utl::error FLW 812 "Via trim: no detailed route report in $::env(REPORTS_DIR)."
-  }
-  return $newest
-}
-
 proc boxes_near {a b gap} {
   lassign $a ax1 ay1 ax2 ay2
   lassign $b bx1 by1 bx2 by2
   return [expr {$ax1 - $gap < $bx2 && $bx1 < $ax2 + $gap && $ay1 - $gap < $by2 && $by1 < $ay2 + $gap}]
 }
 
-set source_report [newest_report]
+set source_report $::env(REPORTS_DIR)/5_route_drc.rpt
 set markers [read_markers $source_report]
 puts "Via trim: [llength $markers] markers in [file tail $source_report]"
 
@@ -138,8 +131,45 @@ foreach marker $markers {
   }
 }
 
-if {[dict size $replace] == 0} {
-  puts "Via trim: no supply via beside an M3 marker, the database stays as it is"
+# Stacks to remove: those whose M4 pad an M4 marker touches
+set remove {}
+foreach marker $markers {
+  lassign $marker type layer box nets
+  if {$layer ne "M4"} {
+    continue
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        lassign [$sbox getViaXY] vx vy
+        foreach shape [$via getBoxes] {
+          if {[[$shape getTechLayer] getName] ne "M4"} {
+            continue
+          }
+          set pad [list [expr {$vx + [$shape xMin]}] [expr {$vy + [$shape yMin]}] \
+            [expr {$vx + [$shape xMax]}] [expr {$vy + [$shape yMax]}]]
+          if {[boxes_near $pad $box 0]} {
+            dict set remove [list $swire $vx $vy] [$net getName]
+          }
+        }
+      }
+    }
+  }
+}
+
+set report $::env(REPORTS_DIR)/5_3_route_via_trim_drc.rpt
+if {[dict size $replace] == 0 && [dict size $remove] == 0} {
+  puts "Via trim: no supply via beside an M3 or M4 marker, the database is written as it was read"
+  file copy -force $source_report $report
+  orfs_write_db $::env(RESULTS_DIR)/5_3_route_via_trim.odb
   exit
 }
 
@@ -196,6 +226,69 @@ dict for {key pad} $stacks {
   lappend check_boxes [list [expr {$vx - $reach}] [expr {$vy - $reach}] [expr {$vx + $reach}] [expr {$vy + $reach}]]
 }
 
+# Each stack to remove: its vias at the origin, and the grid's rectangles on M3 and M4
+# that lie within their pads
+dict for {key name} $remove {
+  lassign $key swire vx vy
+  set vias {}
+  set pads [dict create]
+  foreach sbox [$swire getWires] {
+    if {![$sbox isVia]} {
+      continue
+    }
+    lassign [$sbox getViaXY] x y
+    if {$x != $vx || $y != $vy} {
+      continue
+    }
+    lappend vias $sbox
+    set via [$sbox getBlockVia]
+    set boxes [expr {$via ne "NULL" ? [$via getBoxes] : [[$sbox getTechVia] getBoxes]}]
+    # One box a layer, over all the stack's pads there
+    foreach shape $boxes {
+      set layer_name [[$shape getTechLayer] getName]
+      set pad [list [expr {$vx + [$shape xMin]}] [expr {$vy + [$shape yMin]}] \
+        [expr {$vx + [$shape xMax]}] [expr {$vy + [$shape yMax]}]]
+      if {[dict exists $pads $layer_name]} {
+        lassign [dict get $pads $layer_name] x1 y1 x2 y2
+        lassign $pad px1 py1 px2 py2
+        set pad [list [expr {min($x1, $px1)}] [expr {min($y1, $py1)}] [expr {max($x2, $px2)}] [expr {max($y2, $py2)}]]
+      }
+      dict set pads $layer_name $pad
+    }
+  }
+  set covers {}
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia]} {
+      continue
+    }
+    set layer_name [[$sbox getTechLayer] getName]
+    if {$layer_name ni {M3 M4}} {
+      continue
+    }
+    if {![dict exists $pads $layer_name]} {
+      continue
+    }
+    lassign [dict get $pads $layer_name] x1 y1 x2 y2
+    if {[$sbox xMin] >= $x1 && [$sbox yMin] >= $y1 && [$sbox xMax] <= $x2 && [$sbox yMax] <= $y2} {
+      lappend covers $sbox
+    }
+  }
+  foreach sbox $vias {
+    set via [$sbox getBlockVia]
+    set via_name [expr {$via ne "NULL" ? [$via getName] : [[$sbox getTechVia] getName]}]
+    puts [format "Via trim: %s's %s at (%.3f, %.3f) um removed with its stack" $name $via_name \
+      [expr {double($vx) / $dbu}] [expr {double($vy) / $dbu}]]
+    odb::dbSBox_destroy $sbox
+  }
+  foreach sbox $covers {
+    puts [format "Via trim: the grid's %s rectangle (%.3f, %.3f) - (%.3f, %.3f) um removed" \
+      [[$sbox getTechLayer] getName] [expr {double([$sbox xMin]) / $dbu}] [expr {double([$sbox yMin]) / $dbu}] \
+      [expr {double([$sbox xMax]) / $dbu}] [expr {double([$sbox yMax]) / $dbu}]]
+    odb::dbSBox_destroy $sbox
+  }
+  lappend check_boxes [list [expr {$vx - $reach}] [expr {$vy - $reach}] [expr {$vx + $reach}] [expr {$vy + $reach}]]
+}
+
 # The router's checker around each changed stack
 set kept {}
 foreach marker $markers {
@@ -223,10 +316,10 @@ foreach area $check_boxes {
     lappend kept [lindex $marker 4]
   }
 }
-set stream [open $::env(REPORTS_DIR)/5_3_route_via_trim_drc.rpt w]
+set stream [open $report w]
 foreach text $kept {
   puts $stream $text
 }
 close $stream
-puts "Via trim: [dict size $replace] vias replaced in [dict size $stacks] stacks; [llength $kept] markers left, against [llength $markers]"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "Via trim: [dict size $replace] vias replaced in [dict size $stacks] stacks, [dict size $remove] stacks removed; [llength $kept] markers left, against [llength $markers]"
+orfs_write_db $::env(RESULTS_DIR)/5_3_route_via_trim.odb

@@ -29,14 +29,12 @@ export PLACE_DENSITY = 0.62
 
 # Global placement sees a screen at 50% over the south band, the rows within 8.6 um of
 # the south edge, and detailed placement no longer does (flow/common/place_screen.tcl).
-# The request data, address and return registers sit beside their pins there, and global
-# placement had packed 81% of the area between x = 140 and 209 um and y = 0.5 and
-# 10.5 um with cells, against 33% just north of it; the hold buffers for the request
-# inputs then took it to 95%, where detailed routing left its markers. On a trial
-# from the release build's floorplan, the band's east end (x = 140 to 209 um) held 51% of
-# cell area after global placement instead of 81%, and 69% after the clock tree instead
-# of 95%; setup after the tree went from -0.14 to +0.26 ps and hold from -22.6 to
-# -5.2 ps (runs, Tenth pass).
+# The request data, address and return registers sit beside their pins there. Without
+# the screen, global placement packs the band's east end (x = 140 to 209 um) to about
+# 80% of its area with cells, against a third just north of it, the hold buffers for the
+# request inputs then take it to 95%, and detailed routing leaves its markers there; with
+# it the east end holds about half its area after global placement and 70% after the
+# clock tree, and setup and hold after the tree come out better.
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_screen.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_screen_off.tcl
 export PLACE_SCREEN_DENSITY = 50
@@ -50,11 +48,10 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/clock_wire_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 
-# Leaves of at most 20 flops within 20 um, as in the bank group. With the tree builder's
-# own choice (clusters of 30 within 50 um, read from its log) one leaf of the gate
-# _09226_ on the tenth pass drove 18 registers of u_broadcast_g13 from x = 20 to 127 um,
-# its buffer at x = 40 um, and the farthest register's clock came 63.5 ps after the
-# mean of the port registers at SS, with 102.4 ps of slew at TT on 8 pins.
+# Leaves of at most 20 flops within 20 um, as in the bank group. The tree builder's own
+# choice (clusters of 30 within 50 um, read from its log) lets one leaf of a gate drive
+# registers across 100 um of the strip, whose farthest register then stands over 60 ps
+# after the mean of the port registers at SS, with over 100 ps of slew at TT.
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
 
@@ -66,12 +63,13 @@ export ECO_SKEW_REGISTERS = u_request/e0_multi_pass$$_SDFF_PN0_ u_request/req_re
 export ECO_SKEW_BUFFERS = flag_skew_*
 export ECO_SKEW_LIMIT = 46
 
-# Repair holds each slew to 80% of its limit. On the tenth pass sign-off's extraction
-# read up to 389 ps at SS against the library's 320 ps on 12 pins (the scan_out port
-# buffers' inputs and flops' QN), where the flow's repair had met it on its estimates.
-# The output ports' drivers see the strip's own wire to the pin (up to 43 fF, which the
-# timing view gives as the pin's capacitance) and then the top's; at the stock margin
-# the top read 45 pins over the limit on nets that lane outputs drive.
+# Repair holds each slew to 80% of its limit. Sign-off's extraction reads slews well over
+# the flow's estimates on the strip's long nets (up to 389 ps at SS against the library's
+# 320 ps, on the scan_out port buffers' inputs and flops' QN, where the flow's repair had
+# met the limit). The output ports' drivers see the strip's own wire to the pin (up to
+# 43 fF, which the timing view gives as the pin's capacitance) and then the top's; at
+# the stock margin the top reads dozens of pins over the limit on nets that lane outputs
+# drive.
 export SLEW_MARGIN = 20
 
 # Routing
@@ -83,23 +81,19 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/grt_repair.tcl
 
 # Detailed routing
 #
-# On the first pass detailed routing stalled between 10,800 and 12,900 markers (runs,
-# Lane partition through routing), and it stopped after pass 4 to fit a session: 2,828
-# markers on the third pass, still falling (3,615 after pass 3). It now runs to pass 20;
-# passes 0 to 4 take about 40 minutes at 8 threads on the build machine of the sixth
-# pass. What it leaves stands in sign-off's routing and drc figures. Antenna repair after
-# detailed routing would route the whole strip again for each round; it is left out,
-# and sign-off's antenna check reports what remains.
+# The router runs to its pass 20, by which the strip's markers have stopped falling; its
+# first passes take most of the time. Antenna repair after detailed routing would route
+# the whole strip again for each round; it is left out, and sign-off's antenna check
+# reports what remains.
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# The route stage leaves 5 markers after pass 20, unchanged since pass 18: 3 M3 gaps of
-# 15 nm between signal wires and the M3 pads of VDD stacks at the strap pairs near
-# x = 106.4 and 117.2 um, and 2 M4 shorts there. The clean stage runs the router again on
-# those wires for 10 passes (148, 148, 148, 35, 27, 27, 1, 1, 1, 1 markers, about
-# 44 minutes at 8 threads on the sixteenth pass), which leaves one of the M3 gaps, and the
-# via trim narrows that VDD stack (flow/common/route_clean.tcl, route_via_trim.tcl).
-export ROUTE_CLEAN_END_ITERATION = 10
+# What the route stage leaves lies at the supply stacks under the M5 strap pairs, where a
+# stack's M3 pad takes the tracks beside the strap and the cells below leave a net no
+# other track. The via trim narrows the stacks beside the M3 markers, and the clean stage
+# then routes the nets of the markers left on their own, with up to ten repair passes
+# that work only at the markers (flow/common/route_via_trim.tcl, route_clean.tcl).
+export ROUTE_CLEAN_PASSES = 10
 
 # Scan chains by clock port, in proportion to the flops on each (2,427 on clk and 2,643
 # on clk_stage at the first synthesis), so that no chain mixes the ungated clock with

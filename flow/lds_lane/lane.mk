@@ -34,16 +34,16 @@ grt-lane:
 route-lane:
 	$(lane_orfs) NUM_CORES=8 route
 
-# The router again on the routed strip, for the markers that the route stage left, and
-# the supply stacks narrowed beside those that it leaves on M3 (flow/common/route_clean.tcl
-# and route_via_trim.tcl), before the timing ECO reads the wires
-route_clean = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_clean.tcl RUN_LOG_NAME_STEM=5_3_route_clean
+# The supply stacks narrowed beside the route stage's last M3 markers, then the nets of
+# the markers left routed again on their own (flow/common/route_via_trim.tcl and
+# route_clean.tcl), before the timing ECO reads the wires
 route_via_trim = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_via_trim.tcl \
   RUN_LOG_NAME_STEM=5_3_route_via_trim
+route_clean = run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/route_clean.tcl RUN_LOG_NAME_STEM=5_3_route_clean
 
 eco-lane: route-lane
-	$(lane_orfs) NUM_CORES=8 $(route_clean)
 	$(lane_orfs) $(route_via_trim)
+	$(lane_orfs) NUM_CORES=8 $(route_clean)
 	$(lane_orfs) $(route_eco)
 	$(lane_orfs) $(route_eco_apply)
 
