@@ -134,10 +134,14 @@ set faster {R L L SL}
 set swaps 0
 set swap_list {}
 
-# Hardened blocks' clock pins trimmed on the routed wires (flow/common/clock_trim.tcl)
+# Hardened blocks' clock pins trimmed on the routed wires (flow/common/clock_trim.tcl).
+# A flavour swap changes no wire, and the extracted parasitics stay with the nets: on the
+# top's routed database a balance buffer's swap moved its pin from 452.83 to 439.58 ps,
+# and a fresh reading of the parasitics left it there. The trim therefore times its steps
+# without extracting again.
 if {[env_var_exists_and_non_empty CLOCK_TRIM_TOLERANCE]} {
   source $::env(PROJECT_DIR)/flow/common/clock_trim.tcl
-  foreach swap [clock_trim eco_parasitics] {
+  foreach swap [clock_trim {}] {
     lappend swap_list $swap
   }
   set slvt [eco_slvt_count $block]

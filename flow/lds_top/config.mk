@@ -25,10 +25,10 @@ export DIE_AREA = 0 0 218.16 283.5
 export CORE_AREA = 0 0.27 218.16 283.5
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/partitions.tcl
 export MACRO_PLACE_HALO = 0 0
-# Rows stop 1 um short of the partitions' east and west edges (0.5 um to the eighth pass).
-# The eighth pass's one short on the top was a clock-tree delay buffer 0.65 um from bank
-# group 2's east edge: its net came down from M7 onto M6 over the group's edge, against
-# the group's VSS pin there (V6 and M6 at 102.86, 79.06 um).
+# Rows stop 1 um short of the partitions' east and west edges. A cell closer to an edge
+# takes its net down from M7 onto M6 over the partition, against the partition's supply
+# pins on M6 there; with 0.5 um a clock-tree delay buffer 0.65 um from bank group 2's
+# east edge shorted to the group's VSS pin.
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.27
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
@@ -43,11 +43,11 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/grt_repair.tcl
 # Routing
 #
 # As in the partitions, the global route may end over capacity (route_layers.tcl). With
-# the 19.5 um channels it ends without overflow. Detailed routing stops after pass 24:
-# passes 0 to 12 took 26 minutes on the thirteenth pass, and each later pass, with a few
-# markers left, took seconds. What it leaves stands in sign-off's routing and drc
-# figures. Antenna repair after detailed routing is left out. The partitions' side
-# edges keep a strip clear of M2, M4 and M6 (route_layers.tcl).
+# the 19.5 um channels it ends without overflow. Detailed routing stops after pass 24;
+# the first dozen passes take most of its time, and the later ones, with a few markers
+# left, seconds each. What it leaves stands in sign-off's routing and drc figures.
+# Antenna repair after detailed routing is left out. The partitions' side edges keep a
+# strip clear of M2, M4 and M6 (route_layers.tcl).
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 \
   -allow_congestion -verbose
 export DETAILED_ROUTE_TOP_LAYER = M7
@@ -86,39 +86,37 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 #
 # Lane pins +22 ps. The request inputs run from the port, after the outside's 450 ps, over
 # about 125 um of wire into the lane's compares and its E0 registers, and these are the
-# top's worst paths: on the thirteenth pass the lane's clk pin stood 6.1 ps after the
-# reference and the top missed setup there by 4.2 ps. The lane's outputs had 59 ps or
-# more to the ports. Both pins take the same aim, so that the lane's paths between its
-# two clocks keep the timing of its standalone run (on that pass clk_stage arrived
-# 15.7 ps after clk).
+# top's worst paths: with the lane's clk pin 6 ps after the reference the top misses setup
+# there by 4 ps. The lane's outputs have 59 ps or more to the ports. Both pins take the
+# same aim, so that the lane's paths between its two clocks keep the timing of its
+# standalone run.
 #
-# Bank group pins -20 ps, all four alike. Inside each group the SRAM clock pins lie 65 ps
+# Bank group pins -22 ps, all four alike. Inside each group the SRAM clock pins lie 65 ps
 # after the group's registers, and the project's clock report holds every branch to
-# within 50 ps of the mean of all the block's registers. On the thirteenth pass the group
-# pins stood from 32.6 ps before the reference (group 2) to 6.9 ps before it (group 3),
-# and the SRAM pins of groups 1 and 3 read +59.0 and +64.8 ps. The groups' outputs launch
-# from registers that the view clocks up to 84 ps before its mean insertion, and their
-# hold into the top's return registers was 11.5 ps with group 3 at -6.9 ps, so the aim
-# stays near that pass's mean of -19.8 ps and the hold repair pads the rest. Counted on
-# that pass's clock report, these aims put the SRAM pins at about +49 ps and the lane's
-# clk_stage gates, its latest branches, at about +45 ps.
+# within 50 ps of the mean of all the block's registers. Counted at SS on the routed
+# wires, a group's SRAM pins stand about 69 ps later against the block's mean than its
+# pin against the top's own registers, since the groups' registers pull the block's mean
+# early; so -22 ps puts them near +47 ps, with room for the trim's tolerance and for
+# sign-off's extraction. An earlier aim costs the groups' outputs hold: they launch from
+# registers that the view clocks up to 84 ps before its mean insertion, into the top's
+# return registers, and the hold repair pads them.
 export BALANCE_AIM = own_mean
 export BALANCE_BRANCH_SKEW = {block u_lane/clk} 22 {block u_lane/clk_stage} 22 \
-  {block u_bank_group0/clk} -20 {block u_bank_group1/clk} -20 \
-  {block u_bank_group2/clk} -20 {block u_bank_group3/clk} -20
+  {block u_bank_group0/clk} -22 {block u_bank_group1/clk} -22 \
+  {block u_bank_group2/clk} -22 {block u_bank_group3/clk} -22
 # The stage gate takes its clock from the net of the lane's clk pin, so that the lane's two
 # pins share the tree down to there and only their own chains differ
 # (flow/common/clock_balance.tcl).
 export BALANCE_GATE_TAP = u_gate_stage.u_icg u_lane/clk
-# Within 2 ps of the aim: with 4 ps the fourteenth pass left bank groups 0 and 1 at
-# -17.6 and -17.4 ps, and their SRAM pins 50.8 and 50.9 ps after the block's mean. A step
-# between the L and SL flavours of a balance buffer moves a pin about 2 ps at SS.
-export CLOCK_TRIM_TOLERANCE = 2
+# Within 1 ps of the aim. A step between the L and SL flavours of a balance buffer moves
+# a pin about 2 ps at SS, and one between R and L up to 13 ps, and the trim combines the
+# steps of a pin's whole chain, so that a pin can end within 1 ps; each ps that a group's
+# pin stands late moves its SRAM pins about 0.6 ps nearer the clock report's limit.
+export CLOCK_TRIM_TOLERANCE = 1
 
-# Hold repair after the tree needs about 3,300 buffers on the second pass: 2,285
-# endpoints, most of them partition outputs into E3 and E7 and the scan ports, which the
-# partitions' views clock ahead of the top's registers. The resizer's default stops at 20%
-# of the instances (RSZ-0060).
+# Hold repair after the tree needs over 3,000 buffers, most of them on partition outputs
+# into E3 and E7 and on the scan ports, which the partitions' views clock ahead of the
+# top's registers. The resizer's default stops at 20% of the instances (RSZ-0060).
 export HOLD_BUFFER_PERCENT = 30
 
 # The routed repair puts one hold cell at each endpoint still under 0 ps of hold after the
@@ -126,15 +124,15 @@ export HOLD_BUFFER_PERCENT = 30
 export ROUTE_REPAIR_HOLD_CELL = BUFx2_ASAP7_75t_R
 # and a BUFx4 beside the driver of each net with a pin still over the slew limit
 export ROUTE_REPAIR_SLEW_CELL = BUFx4_ASAP7_75t_SL
-# On the fifteenth pass every routed repair stopped at the first flop's SE pin without an
-# access point (DRT-1231), with its net untouched, and on the sixteenth (on the lane's new
-# views) at the second; their nets are routed again with the rest.
+# The SE pins of these flops have no access point for the router once their old wires
+# stand (DRT-1231), and a routed repair anywhere on the top stops there, although their
+# nets are not touched; their nets are routed again with the rest.
 export ROUTE_REPAIR_ACCESS_PINS = u_request_pipe2.xbar_req_row\[34\]$$_DFFE_PP_/SE \
   u_request_pipe2.xbar_req_data\[268\]$$_DFFE_PP_/SE
 
-# Repair holds each slew to 90% of its limit. Sign-off's extraction read up to 341 ps at
-# SS where the flow's had met the library's 320 ps after repair and the routed ECO (21
-# pins on the ninth pass, worst u_request_pipe2.xbar_req_data[162]/D), about 7% more.
+# Repair holds each slew to 90% of its limit. Sign-off's extraction reads slews up to
+# about 7% over the flow's on the same wires (341 ps at SS where the flow's had met the
+# library's 320 ps after repair and the routed ECO).
 export SLEW_MARGIN = 10
 
 # Scan chains of the top's own flops: 64 to 85 on clk, 86 and 87 on ring_clk
