@@ -152,11 +152,18 @@ if {[env_var_exists_and_non_empty CLOCK_TRIM_TOLERANCE]} {
 # A level may delay the clock of a few port registers for setup (ECO_SKEW_REGISTERS,
 # through buffers named by ECO_SKEW_BUFFERS), and sign-off holds each port register's
 # arrival, the midpoint of early and late at the slow corner, to within 50 ps of the
-# mean. The buffers' delay is fixed before routing on estimated wires: on the lane's
-# eleventh pass its three buffers left the multi-pass flag 50.4 ps and req_ready 51.5 ps
-# after the mean at sign-off. Here, on the routed wires, each such register over the mean
-# by more than ECO_SKEW_LIMIT ps has its buffers, nearest first, moved to the fastest
-# flavour until it is under. The setup swaps below then see the earlier clock.
+# mean. The buffers' delay is fixed before routing on estimated wires, and the routed
+# wires put such a register a few ps over the limit. Here, on the routed wires, each such
+# register over the mean by more than ECO_SKEW_LIMIT ps has its buffers' flavours set to
+# the combination that leaves it latest within the limit, since its setup gains all that
+# it keeps of the delay. Each buffer's steps (to R, L and SL; the one that drives the
+# register never slower than it stands, so that its clock edge stays as sharp) are
+# measured one at a time, the combinations are ranked by their summed steps, and the
+# first whose measured arrival lies within the limit is kept. A step of one buffer moves
+# the register 2.7 to 4.5 ps, so taking the nearest buffers to SL one after another
+# could leave it over 2 ps short of the limit. A flavour swap keeps the extracted
+# parasitics (see the clock trim above), so the steps are timed without extracting
+# again. The setup swaps below then see the new clock.
 source $::env(PROJECT_DIR)/flow/common/clock_arrival.tcl
 proc eco_mid {pin} {
   set mid [clock_pin_mid $pin slow]
@@ -199,26 +206,84 @@ if {[env_var_exists_and_non_empty ECO_SKEW_REGISTERS]} {
     set mean [eco_func_mean]
     set mid [eco_mid [get_pins $name/CLK]]
     puts [format "Route ECO: %s at %.1f ps, %.1f ps from the mean of %.1f ps" $name $mid [expr {$mid - $mean}] $mean]
+    if {$mid <= $mean + $skew_limit} {
+      continue
+    }
+    # Each buffer's options: {master step}, its current master first at 0
+    set options {}
+    set first 1
     foreach buffer $chain {
-      if {$mid <= $mean + $skew_limit} {
-        break
-      }
       set master [$buffer getMaster]
-      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [$master getName] -> stem vt]} {
+      set list [list [list $master 0.0]]
+      if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem vt]} {
+        set floor [expr {$first ? [lsearch -exact {R L SL} $vt] : 0}]
+        foreach flavour [lrange {R L SL} $floor end] {
+          set other [$db findMaster ${stem}$flavour]
+          if {$flavour eq $vt || $other eq "NULL"} {
+            continue
+          }
+          swap_flavour $buffer $other
+          set step [expr {[eco_mid [get_pins $name/CLK]] - [eco_func_mean] - ($mid - $mean)}]
+          swap_flavour $buffer $master
+          lappend list [list $other $step]
+        }
+      }
+      lappend options $list
+      set first 0
+    }
+    # Every combination, latest first
+    set combinations [list [list 0.0 0 {}]]
+    foreach list $options {
+      set grown {}
+      foreach combination $combinations {
+        lassign $combination sum changes masters
+        set k 0
+        foreach option $list {
+          lassign $option master step
+          lappend grown [list [expr {$sum + $step}] [expr {$changes + ($k > 0)}] [concat $masters [list $master]]]
+          incr k
+        }
+      }
+      set combinations $grown
+    }
+    set combinations [lsort -real -decreasing -index 0 [lsort -integer -index 1 $combinations]]
+    set kept 0
+    foreach combination $combinations {
+      lassign $combination sum changes masters
+      if {$mid - $mean + $sum > $skew_limit} {
         continue
       }
-      set new_master [$db findMaster ${stem}SL]
-      swap_flavour $buffer $new_master
-      lappend swap_list [list [$buffer getName] [$new_master getName]]
-      incr slvt
-      eco_parasitics
-      set mean [eco_func_mean]
-      set mid [eco_mid [get_pins $name/CLK]]
-      puts [format "Route ECO: %s %s to SL, %s now %.1f ps from the mean" [$buffer getName] $vt $name [expr {$mid - $mean}]]
+      foreach buffer $chain master $masters {
+        if {[$buffer getMaster] ne $master} {
+          swap_flavour $buffer $master
+        }
+      }
+      set new_mean [eco_func_mean]
+      set new_mid [eco_mid [get_pins $name/CLK]]
+      if {$new_mid - $new_mean <= $skew_limit} {
+        set kept 1
+        break
+      }
     }
-    if {$mid > $mean + $skew_limit} {
-      puts [format "Route ECO: %s stays %.1f ps after the mean, over the %.1f ps aimed at" $name [expr {$mid - $mean}] $skew_limit]
+    if {!$kept} {
+      puts [format "Route ECO: %s has no flavours of its buffers within %.1f ps of the mean" $name $skew_limit]
+      continue
     }
+    foreach buffer $chain {
+      set start [lindex [lindex $options [lsearch -exact $chain $buffer]] 0 0]
+      set master [$buffer getMaster]
+      if {$master ne $start} {
+        lappend swap_list [list [$buffer getName] [$master getName]]
+        if {[string match *_SL [$master getName]]} {
+          incr slvt
+        }
+        if {[string match *_SL [$start getName]]} {
+          incr slvt -1
+        }
+        puts [format "Route ECO: %s %s to %s" [$buffer getName] [$start getName] [$master getName]]
+      }
+    }
+    puts [format "Route ECO: %s now %.1f ps from the mean" $name [expr {$new_mid - $new_mean}]]
   }
 }
 

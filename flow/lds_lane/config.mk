@@ -56,12 +56,12 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
 
 # The multi-pass flag and req_ready take their clock three buffers late (post_cts.tcl).
-# The routed ECO moves those buffers to the fastest flavour, nearest first, while either
-# register stands more than 46 ps after the mean at SS (4 ps inside sign-off's port skew
-# limit of 50 ps, for its own extraction).
+# The routed ECO sets those buffers' flavours so that each register stands as late as it
+# can within 47 ps after the mean at SS, 3 ps inside sign-off's port skew limit of 50 ps:
+# sign-off's extraction puts such a register about 2 ps later than the flow's.
 export ECO_SKEW_REGISTERS = u_request/e0_multi_pass$$_SDFF_PN0_ u_request/req_ready$$_SDFF_PN0_
 export ECO_SKEW_BUFFERS = flag_skew_*
-export ECO_SKEW_LIMIT = 46
+export ECO_SKEW_LIMIT = 47
 
 # Repair holds each slew to 80% of its limit. Sign-off's extraction reads slews well over
 # the flow's estimates on the strip's long nets (up to 389 ps at SS against the library's
