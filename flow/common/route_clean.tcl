@@ -18,9 +18,9 @@
 #
 # The clock tree's nets carry the tree builder's non-default rule (double spacing). Read
 # back from a routed database, the router's workers hold the rule's spacing against the
-# rails and the neighbours of some 70 such nets of the lane, about 140 markers on M1 and
-# M2 that its checker (drt::check_drc), sign-off's routing check and the kit's deck do
-# not find, and a marker pass would rework each of their regions. The rule is therefore
+# rails and the neighbours of the lane's 31 such nets, about 140 markers on M1 and
+# M2 that its checker (drt::check_drc) and sign-off's routing check, which hold nets to
+# the LEF's spacing, do not find, and a marker pass would rework each of their regions. The rule is therefore
 # taken off those nets for the router's run and put back before the database is written;
 # their wires do not change.
 #
