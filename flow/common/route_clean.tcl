@@ -38,47 +38,7 @@ foreach name {ROUTE_CLEAN_PASSES} {
   }
 }
 
-# Markers of a report: {type layer {x1 y1 x2 y2} {nets} text}, box in database units
-proc clean_read_markers {report} {
-  if {![file readable $report]} {
-    utl::error FLW 831 "Route clean: cannot read $report."
-  }
-  set stream [open $report]
-  set lines [split [read $stream] \n]
-  close $stream
-  set scale [[ord::get_db_block] getDbUnitsPerMicron]
-  set markers {}
-  set type ""
-  foreach line $lines {
-    if {[regexp {^violation type: (.*)$} $line -> type]} {
-      set nets {}
-      set text $line
-      continue
-    }
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      append text \n$line
-      # Words, not a Tcl list: the report escapes a bus bit's brackets (e1_bank\[43\]) as
-      # the database names it, and list parsing would drop the backslashes.
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          lappend nets $name
-        }
-      }
-      continue
-    }
-    if {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
-           $line -> x1 y1 x2 y2 layer]} {
-      append text \n$line
-      lappend markers [list $type $layer [list [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] \
-        [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]] $nets $text]
-      continue
-    }
-    if {[string trim $line] ne ""} {
-      utl::error FLW 832 "Route clean: cannot read the line '$line' of $report."
-    }
-  }
-  return $markers
-}
+source $::env(PROJECT_DIR)/flow/common/route_markers.tcl
 
 proc clean_find_net {name} {
   set block [ord::get_db_block]
@@ -113,7 +73,7 @@ proc clean_marker_nets {markers routed_name} {
 
 set source_report $::env(REPORTS_DIR)/5_3_route_via_trim_drc.rpt
 set report $::env(REPORTS_DIR)/5_3_route_clean_drc.rpt
-set markers [clean_read_markers $source_report]
+set markers [route_read_markers $source_report "Route clean"]
 puts "Route clean: [llength $markers] markers in [file tail $source_report]"
 set routed [dict create]
 set names [clean_marker_nets $markers routed]
@@ -177,7 +137,7 @@ dict for {name rule} $rules {
 
 # The router's report holds the markers of the whole strip: its incremental pass checks
 # every region, and each repair pass checks again where it works.
-set after [llength [clean_read_markers $router_report]]
+set after [llength [route_read_markers $router_report "Route clean"]]
 file copy -force $router_report $report
 puts "Route clean: [dict size $routed] nets routed again; $after markers left, against [llength $markers]"
 global_connect

@@ -33,54 +33,10 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Markers of a report: {type layer {x1 y1 x2 y2} {nets} text}, box in database units
-proc read_markers {report} {
-  if {![file readable $report]} {
-    utl::error FLW 810 "Via trim: cannot read $report."
-  }
-  set stream [open $report]
-  set lines [split [read $stream] \n]
-  close $stream
-  set markers {}
-  set type ""
-  foreach line $lines {
-    if {[regexp {^violation type: (.*)$} $line -> type]} {
-      set nets {}
-      set text $line
-      continue
-    }
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      append text \n$line
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          lappend nets [string map {\\ {}} $name]
-        }
-      }
-      continue
-    }
-    if {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
-           $line -> x1 y1 x2 y2 layer]} {
-      append text \n$line
-      set scale [[ord::get_db_block] getDbUnitsPerMicron]
-      lappend markers [list $type $layer [list [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] \
-        [expr {round($x2 * $scale)}] [expr {round($y2 * $scale)}]] $nets $text]
-      continue
-    }
-    if {[string trim $line] ne ""} {
-      utl::error FLW 811 "Via trim: cannot read the line '$line' of $report."
-    }
-  }
-  return $markers
-}
-
-proc boxes_near {a b gap} {
-  lassign $a ax1 ay1 ax2 ay2
-  lassign $b bx1 by1 bx2 by2
-  return [expr {$ax1 - $gap < $bx2 && $bx1 < $ax2 + $gap && $ay1 - $gap < $by2 && $by1 < $ay2 + $gap}]
-}
+source $::env(PROJECT_DIR)/flow/common/route_markers.tcl
 
 set source_report $::env(REPORTS_DIR)/5_route_drc.rpt
-set markers [read_markers $source_report]
+set markers [route_read_markers $source_report "Via trim"]
 puts "Via trim: [llength $markers] markers in [file tail $source_report]"
 
 set single(M2) [$tech findVia VIA23]
@@ -92,77 +48,19 @@ set spacing [expr {round(0.018 * $dbu)}]
 
 # Generated supply vias to replace, found first and changed after
 set replace {}
-foreach marker $markers {
-  lassign $marker type layer box nets
-  if {$layer ne "M3"} {
-    continue
-  }
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia]} {
-          continue
-        }
-        set via [$sbox getBlockVia]
-        if {$via eq "NULL"} {
-          continue
-        }
-        set bottom [[$via getBottomLayer] getName]
-        if {$bottom ni {M2 M3}} {
-          continue
-        }
-        lassign [$sbox getViaXY] vx vy
-        foreach shape [$via getBoxes] {
-          if {[[$shape getTechLayer] getName] ne "M3"} {
-            continue
-          }
-          set pad [list [expr {$vx + [$shape xMin]}] [expr {$vy + [$shape yMin]}] \
-            [expr {$vx + [$shape xMax]}] [expr {$vy + [$shape yMax]}]]
-          if {[boxes_near $pad $box $spacing] && ![dict exists $replace $sbox]} {
-            dict set replace $sbox [list $swire $bottom $vx $vy [$via getName] [$net getName]]
-          }
-        }
-      }
-    }
+foreach entry [route_supply_vias_near $markers M3 $spacing] {
+  lassign $entry sbox swire vx vy via name
+  set bottom [[$via getBottomLayer] getName]
+  if {$bottom in {M2 M3} && ![dict exists $replace $sbox]} {
+    dict set replace $sbox [list $swire $bottom $vx $vy [$via getName] $name]
   }
 }
 
 # Stacks to remove: those whose M4 pad an M4 marker touches
 set remove {}
-foreach marker $markers {
-  lassign $marker type layer box nets
-  if {$layer ne "M4"} {
-    continue
-  }
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach sbox [$swire getWires] {
-        if {![$sbox isVia] || [$sbox getBlockVia] eq "NULL"} {
-          continue
-        }
-        set via [$sbox getBlockVia]
-        lassign [$sbox getViaXY] vx vy
-        foreach shape [$via getBoxes] {
-          if {[[$shape getTechLayer] getName] ne "M4"} {
-            continue
-          }
-          set pad [list [expr {$vx + [$shape xMin]}] [expr {$vy + [$shape yMin]}] \
-            [expr {$vx + [$shape xMax]}] [expr {$vy + [$shape yMax]}]]
-          if {[boxes_near $pad $box 0]} {
-            dict set remove [list $swire $vx $vy] [$net getName]
-          }
-        }
-      }
-    }
-  }
+foreach entry [route_supply_vias_near $markers M4 0] {
+  lassign $entry sbox swire vx vy via name
+  dict set remove [list $swire $vx $vy] $name
 }
 
 set report $::env(REPORTS_DIR)/5_3_route_via_trim_drc.rpt
@@ -294,7 +192,7 @@ set kept {}
 foreach marker $markers {
   set inside 0
   foreach area $check_boxes {
-    if {[boxes_near [lindex $marker 2] $area 0]} {
+    if {[route_boxes_near [lindex $marker 2] $area 0]} {
       set inside 1
     }
   }
@@ -308,7 +206,7 @@ foreach area $check_boxes {
   set output $::env(REPORTS_DIR)/5_3_route_via_trim_check[incr index].rpt
   lassign $area x1 y1 x2 y2
   drt::check_drc -output_file $output -box [list $x1 $y1 $x2 $y2]
-  foreach marker [read_markers $output] {
+  foreach marker [route_read_markers $output "Via trim"] {
     lassign [lindex $marker 2] mx1 my1 mx2 my2
     if {$mx1 - $x1 < $edge || $my1 - $y1 < $edge || $x2 - $mx2 < $edge || $y2 - $my2 < $edge} {
       continue
