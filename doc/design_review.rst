@@ -256,9 +256,14 @@ Findings from the runs
      - open: flat hold reads -1.0 ps on one lane path, with the lane pins 1.6 ps apart at FF, and -0.8 ps on one input of bank group 1; each group's SRAM pins are at or under their twelfth-pass figure (+46.2 to +51.4 ps, groups 2 and 3 over 50); flat setup reads -32.4 ps, 0.9 ps short of the twelfth pass, with the lane's ``clk`` pin trimmed to 21.8 ps after the top's own mean; sign-off setup +8.4 ps, hold +5.6 and +4.9 ps, no routing marker (record: Fifteenth pass)
    * - The lane's GDS had three M3 gaps of 15 nm, between signal wires and the 90 nm M3 pads of VDD stacks at its strap pairs near x = 106.4 and 117.2 um, which sign-off's ``drc`` passed: the flow's deck drops every M1 to M3 gap that touches an edge of 36 nm or shorter from its 18 nm rule, and its other spacing rules drop gaps that touch an edge of another length class. They were three of the five markers that the lane's detailed route left after pass 20, with two M4 shorts.
      - serious
-     - An own deck measures the 18 nm floor at every edge of M1 to M3 over each level's whole GDS, inside sign-off's ``drc`` and through ``make metal-gaps`` (Project checks, Metal gaps). The lane's flow runs the router again on its routed wires (clean stage, 10 passes) and narrows a supply stack's vias to the kit's single-cut vias beside an M3 marker that remains (via trim).
+     - An own deck measures the 18 nm floor at every edge of M1 to M3 over each level's whole GDS, inside sign-off's ``drc`` and through ``make metal-gaps`` (Project checks, Metal gaps). The lane's flow narrows a supply stack's vias to the kit's single-cut vias beside an M3 marker of its route stage, and removes a stack whose M4 pad an M4 marker touches (via trim), and then routes the signal nets of the markers left on their own (clean stage; see the next row).
      - The lane's sixteenth pass (sign-off, ``make metal-gaps``)
-     - open: the lane routes with no marker, passes ``routing``, ``lvs`` and ``drc`` with the own deck, and misses setup by 0.5 ps on one request input after its wires were rerouted; the top, built again on its views, passes drc with the own deck, setup (+9.8 ps) and hold (+7.6 and +0.1 ps), with flat setup at -30.6 ps and flat hold at -0.7 ps (record: Sixteenth pass)
+     - fixed for the gaps: the lane routes with no marker and passes ``routing``, ``lvs`` and ``drc`` with the own deck; on that pass it missed setup by 0.5 ps on one request input after its wires were rerouted (next row); the top, built again on its views, passes drc with the own deck, setup (+9.8 ps) and hold (+7.6 and +0.1 ps), with flat setup at -30.6 ps and flat hold at -0.7 ps (record: Sixteenth pass)
+   * - The lane's clean stage of the sixteenth pass ran the router again on the whole routed strip, whose workers, reading the routed database back, hold the clock tree's non-default rule against about 140 places on M1 and M2 that its checker and sign-off's routing check do not find, and rerouted the nets in each of those regions: the lane then missed setup by 0.5 ps on one request input, where the same RTL had met it. The routed ECO's skew buffers, taken to SL one after another, left the multi-pass flag 2.2 ps short of its skew limit. At the top, the trim's single flavour steps (2 to 13 ps) left bank group 2's pin 6.3 ps late, and the SRAM pins of groups 0 to 2 over the clock report's 50 ps.
+     - serious
+     - The lane's via trim runs first and also removes a supply stack under an M4 short; the clean stage routes only the markers' own nets, with the non-default rule off for its run, through one incremental pass and marker-mode repair passes; the ECO sets the skew buffers' flavours to the combination that leaves the flag latest within 47 ps; the top's trim combines the flavour steps of each pin's whole chain, within 1 ps of aims of +22 ps (lane) and -22 ps (bank groups) (Specification, Balance).
+     - The lane's and the top's seventeenth pass (sign-off, ``make metal-gaps``, clock report, flat timing); the lane also from an empty folder in a clean clone
+     - fixed: the lane meets setup (+1.9 ps) and hold (+0.5 ps) with no routing marker and passes the own deck, the committed flow makes the same layout from an empty folder, and the top meets setup (+9.6 ps) and hold (+7.1 and +4.5 ps) with no marker; the groups' SRAM pins read +48.0 to +48.3 ps, and flat timing -24.0 ps of setup and -0.4 ps of hold (open in signoff/pending; record: Seventeenth pass)
 
 Second review of the plan
 =========================

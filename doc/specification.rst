@@ -622,20 +622,25 @@ balances its own branches against its latest own branch, and aims each
 partition's clock pin at the mean latency of the top's own registers, which is
 also the reference of the port budgets, plus a set skew: +22 ps for both lane
 pins, so that the request inputs into the lane have room after the outside's
-450 ps, and -20 ps for the four bank groups, whose SRAM clock pins lie 65 ps
-after their own registers. After global routing, and again on the routed
-wires, the balance buffers' threshold-voltage flavours trim each partition pin
-to within 2 ps of its aim. The stage gate takes its clock from the net of the
-lane's ``clk`` pin, at the end of the tree, so that the lane's two pins share
-the tree down to there and differ only in their own chains of balance buffers:
-paths inside the lane between ``clk`` and ``clk_stage`` then see a skew that
-tracks across the corners, and on-chip variation acts on the chains alone.
-The gated branches pass one root gate (20 to 50 ps
-at the slow corner, estimate) more than the ungated ones. The pairs that must
-meet across a branch boundary are lane E2 to top E3, top E3 to group E4, group
-E6 to top E7 and top E7 to lane E8, and inside the lane partition ``clk``
-against ``clk_stage``. The SRAM clock pins are leaves of their group's register
-tree, behind their wrapper's gate, so that they arrive with the band's flops.
+450 ps, and -22 ps for the four bank groups, whose SRAM clock pins lie 65 ps
+after their own registers. After global routing, and again on the routed wires,
+the balance buffers' threshold-voltage flavours trim each partition pin to
+within 1 ps of its aim on the flow's parasitics: the trim measures each flavour
+step of each buffer in the pin's chain and takes the combination whose steps
+come nearest the aim. On the routed databases, counted as the trim counts them
+(the pin's late arrival at SS plus the mean insertion delay of the partition's
+slow view), every pin ends within 0.5 ps of its aim. The stage gate takes its
+clock from the net of the lane's ``clk`` pin, at the end of the tree, so that
+the lane's two pins share the tree down to there and differ only in their own
+chains of balance buffers: paths inside the lane between ``clk`` and
+``clk_stage`` then see a skew that tracks across the corners, and on-chip
+variation acts on the chains alone. The gated branches pass one root gate (20
+to 50 ps at the slow corner, estimate) more than the ungated ones. The pairs
+that must meet across a branch boundary are lane E2 to top E3, top E3 to group
+E4, group E6 to top E7 and top E7 to lane E8, and inside the lane partition
+``clk`` against ``clk_stage``. The SRAM clock pins are leaves of their group's
+register tree, behind their wrapper's gate, so that they arrive with the band's
+flops.
 
 .. list-table::
    :header-rows: 1
@@ -646,24 +651,26 @@ tree, behind their wrapper's gate, so that they arrive with the band's flops.
      - Measured
    * - ``lds_bank_group`` ``clk``
      - from its timing view
-     - pins at 445.6 to 452.8 ps from ``clk``; 222.6 / 296.6 / 336.3 ps (min /
+     - pins at 442.2 to 442.7 ps from ``clk``; 222.6 / 296.6 / 336.3 ps (min /
        mean / max) from the pin to its registers, SRAM pins 65.5 ps after the
        registers' mean
    * - ``lds_lane`` ``clk`` and ``clk_stage``
      - from its timing view
-     - pins at 499.0 and 501.2 ps; 257.5 / 287.3 / 338.9 and 247.4 / 283.9 /
-       316.7 ps to its registers
+     - pins at 497.8 and 498.2 ps; 257.2 / 287.1 / 340.8 and 247.7 / 286.1 /
+       318.4 ps to its registers
    * - ``lds_top`` registers
      - balanced among themselves, the partitions aimed at their mean
-     - branch means 745.5 to 761.9 ps from ``clk``, against 759.9 ps for all
-       the block's registers
+     - branch means 743.0 to 763.2 ps from ``clk`` (749.6 ps for all the top's
+       own), against 756.4 ps for all the block's registers
 
 Measured values are late arrivals at SS from ``make clock-report`` on the
-routed databases of the top's sixteenth pass, built from empty folders
-(record: Sixteenth pass). At FF the lane's ``clk_stage`` pin arrives 1.1 ps
-before its ``clk`` pin (305.1 and 306.2 ps). The clock report finds the SRAM
-pins of groups 0, 1 and 2 0.4, 1.0 and 5.0 ps beyond its 50 ps from the
-block's mean, with group 2's pin 7.2 ps after group 3's (signoff/pending).
+routed databases of the top's seventeenth pass, built from empty folders
+(record: Seventeenth pass). At FF the bank group pins arrive at 260.3 to
+270.7 ps and the lane's ``clk_stage`` pin 3.7 ps after its ``clk`` pin
+(306.5 and 302.8 ps), since the trim works at SS. The clock report finds the
+SRAM pins of groups 0 to 3 at +48.0, +48.3, +48.3 and +47.8 ps from the
+block's mean, within its 50 ps; inside the bank group they stand 65.5 ps
+after the group's own registers (signoff/pending).
 
 Crossings
 ---------

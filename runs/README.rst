@@ -667,6 +667,28 @@ estimates.
      - 3,034.0
      - this record's commit
      - Sixteenth pass: metal gaps at short edges, and the lane's last routing markers
+   * - lane-seventeenth-pass
+     - lds_lane
+     - the route stage's layout of the sixteenth pass (an empty folder at a9d86cf's flows, 5 markers), then the via trim (1 marker) and the clean stage (0), timing ECO, fill, GDS, views, sign-off over the busy window; the same from an empty folder in a clean clone, identical
+     - +1.9
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 3,990.3
+     - b44b3e2
+     - Seventeenth pass: the markers' cure kept at the markers, and a finer clock trim
+   * - top-seventeenth-pass
+     - lds_top
+     - built from empty folders on the seventeenth pass's lane views and the sixteenth pass's bank group views: detailed route to pass 7 at 8 threads (0 markers), timing ECO with the new trim, routed repair of one hold endpoint (0 markers), fill, GDS, sign-off
+     - +9.6
+     - 0
+     - +4.5 (shift), +7.1 (func)
+     - 0
+     - 0
+     - 3,040.7
+     - 675da50
+     - Seventeenth pass: the markers' cure kept at the markers, and a finer clock trim
 
 Records
 =======
@@ -699,5 +721,6 @@ Records
 - Fourteenth pass: the top's clock aims and trims, clear partition edges, a routed hold repair
 - Fifteenth pass: the stage gate on the lane's clock net, trims to 2 ps, a routed slew repair
 - Sixteenth pass: metal gaps at short edges, and the lane's last routing markers
+- Seventeenth pass: the markers' cure kept at the markers, and a finer clock trim
 
 The layout pictures are in ``images/`` and the report excerpts in ``reports/``.

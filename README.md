@@ -9,7 +9,7 @@ It is built in ASAP7 for 1.0 GHz at the slow corner, as four hardened bank
 groups (`lds_bank_group`), one lane partition (`lds_lane`) and the top
 (`lds_top`).
 
-![Routed top, sixteenth pass: the lane strip between the two rows of bank groups (grey), with the top's own wiring in the 19.5 um channels and the gaps between the groups](runs/images/top_routed_sixteenth.png)
+![Routed top, seventeenth pass: the lane strip between the two rows of bank groups (grey), with the top's own wiring in the 19.5 um channels and the gaps between the groups](runs/images/top_routed_seventeenth.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`); the run records are in `runs/`.
@@ -23,21 +23,21 @@ on the partitions' clock-tree views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group +10.3 ps (SRAM paths are estimates); lane partition -0.5 ps on 1 endpoint, pending; top +9.8 ps; flat across the levels -30.6 ps on request inputs into the lane's E0 registers, pending | bank-group-sixteenth-pass (rebuilt; setup, hold, drop and power as on the thirteenth pass), lane-sixteenth-pass, top-sixteenth-pass and flat timing on it (the commit that adds the top's sixteenth-pass record) |
-| Hold at FF | 8 ps uncertainty | bank group +0.8 ps (estimate); lane +0.5 ps; top +7.6 ps in func and +0.1 ps in shift; flat across the levels -0.7 ps on 1 endpoint inside the lane (clk_stage to clk), in func and in shift, pending | same runs |
+| Core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | bank group +10.3 ps (SRAM paths are estimates); lane partition +1.9 ps; top +9.6 ps; flat across the levels -24.0 ps on request inputs into the lane's E0 registers, pending | bank-group-sixteenth-pass (rebuilt; setup, hold, drop and power as on the thirteenth pass; e8ee28c), lane-seventeenth-pass (b44b3e2), top-seventeenth-pass (675da50) and flat timing on it |
+| Hold at FF | 8 ps uncertainty | bank group +0.8 ps (estimate); lane +0.5 ps; top +7.1 ps in func and +4.5 ps in shift; flat across the levels -0.4 ps on 1 endpoint, a bank group 3 output into the top's return registers, in func and in shift, pending | same runs |
 | Ring clock | 100 MHz, asynchronous | constrained; crossings bounded to 1 ns, the ring chains' scan pins on `ring_clk` (early run passes) | `signoff --early` at the top, 2cab81c |
 | Modes | func and shift | both constrained at every level (early runs pass) | `signoff --early`, 2cab81c |
 | Port budgets | request 450 ps in, return 500 ps out, ring 4 ns | in the SDC, held by sign-off's `sdc` check (early run passes) | `signoff --early` at the top, 2cab81c |
 | Load latency, conflict-free | at most 12 cycles | 9 | bench `+test=workload`, 917cca5 |
 | Conflict-free wave32 issue | at most 2.0 cycles | 2.0 | bench `+test=workload`, 917cca5 |
 | Permute issue | at most 4.0 cycles | 4.0 | bench `+test=workload`, 917cca5 |
-| Idle power | at most 15% of full load | 7.8% of standard-cell power at the typical corner, SRAMs left out of the ratio, on the final databases (`make idle-power`) | top-sixteenth-pass with the sixteenth pass's partitions |
+| Idle power | at most 15% of full load | 8.3% of standard-cell power at the typical corner, SRAMs left out of the ratio, on the final databases (`make idle-power`) | top-seventeenth-pass with its partitions |
 | SLVT share | at most 28% of cells | bank group 0%, lane 4.4% at placement (first floorplan) | floorplan check, 2861135 |
 | Utilization at placement | 52% bank group, 50% lane | lane 49.6% at 210 x 35 um (56.1% after the tree); bank group 48.0% at 99 x 102.5 um, pending | lane-cts, eb39d48; floorplan check, d5e2108 |
 | Channels between partitions | plain channels at most 12 um | 11.88 um between the columns (plain); 19.5 um beside the lane strip, where the channels hold the top's pipeline registers and root gates (review table) | top floorplan check on top-ninth-pass, 405a9b2 |
 | Top outline | 1.3 : 1 | 218.16 x 283.5 um, 1.2995 : 1 | top floorplan check on top-ninth-pass, 405a9b2 |
 | Layers | partitions M1 to M6, top M1 to M7, power M8 and M9 | set in each level's flow; held by the floorplan check at the partitions; the top's router has M8 at zero capacity and detailed routing stops at M7; the top's side margins beside the groups carry no M3 or M5 | 0b45a48, c693ea6 |
-| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top), at full load | over the workload's busy window: bank group 2.234% on VSS and 1.314% on VDD (15.6 mV at 25.71 mW, an estimate on the SRAM's typical-only model), pending; lane 0.967% on VSS and 0.904% on VDD, pending; top: the command reads 7.02% at the lane's single node (`tool:` row), and the top's own cells read 2.260% on VSS, pending, and 1.791% on VDD (`checks/top_ir.py`) | bank-group-thirteenth-pass (f995d0e), lane-sixteenth-pass, top-sixteenth-pass |
+| Static IR drop | at most 3% per rail (0.8% per partition, 2.2% top), at full load | over the workload's busy window: bank group 2.234% on VSS and 1.314% on VDD (15.6 mV at 25.71 mW, an estimate on the SRAM's typical-only model), pending; lane 0.967% on VSS and 0.904% on VDD, pending; top: the command reads 7.02% at the lane's single node (`tool:` row), and the top's own cells read 2.255% on VSS, pending, and 1.791% on VDD (`checks/top_ir.py`) | bank-group-thirteenth-pass (f995d0e), lane-seventeenth-pass, top-seventeenth-pass |
 | Size | about 107,000 placed cells, 64 SRAMs | synthesis 4 x 15,282 + 18,434 + 10,645 cells; 64 SRAMs | bank-group-thirteenth-pass, lane-thirteenth-pass, top-thirteenth-pass, f995d0e |
 | Coverage | 90% of lines and branches | 100% and 100% at every level (top 352 lines and 109 branches, lane 175 and 57, bank group 61 and 13) | `make coverage` in CI, 47f3bc9 |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 18 of 20; lane partition 29 of 30, 16 of 20 | `make mutants` in CI, 47f3bc9 (top); `signoff --only mutants`, 7a67e47 (lane) |
@@ -56,7 +56,7 @@ and branches at every level. Two later changes have their reasons in the
 review table: E7 without reset, and the ring node's first snapshot request
 after a ring reset acknowledged without a capture (47f3bc9). Nothing is
 signed off. Every level has been taken to GDS and through `signoff`
-(`runs/first_pass.rst` to `runs/sixteenth_pass.rst`), and each miss stands
+(`runs/first_pass.rst` to `runs/seventeenth_pass.rst`), and each miss stands
 in `signoff/pending`.
 
 The thirteenth pass (`runs/thirteenth_pass.rst`) is one release build from
@@ -89,17 +89,30 @@ repair buffers a net with a pin over the slew limit at its driver and routes
 the nets of the changed cells' neighbours again.
 
 The sixteenth pass (`runs/sixteenth_pass.rst`) rebuilds every level on a new
-build machine and changes the lane's flow. The flow's drc deck, which
-`signoff` runs, reports no gap between two M1, M2 or M3 edges where one of
-them is 36 nm or shorter, so three M3 gaps of 15 nm in the lane, between
-signal wires and the pads of VDD stacks, went unreported. A deck of the
-project's own (`checks/metal_gaps.drc`) now measures the 18 nm floor at
-every edge over each level's whole GDS, inside `signoff`'s drc and through
-`make metal-gaps`. The lane's flow gains a clean stage, the router again on
-its routed wires, and a via trim that narrows a supply stack beside an M3
-marker that remains; its route now ends with no marker. The top is built
-again from empty folders on the new views. The figures below are those of
-the sixteenth pass.
+build machine. The flow's drc deck, which `signoff` runs, reports no gap
+between two M1, M2 or M3 edges where one of them is 36 nm or shorter, so
+three M3 gaps of 15 nm in the lane, between signal wires and the pads of VDD
+stacks, went unreported. A deck of the project's own
+(`checks/metal_gaps.drc`) now measures the 18 nm floor at every edge over
+each level's whole GDS, inside `signoff`'s drc and through `make metal-gaps`.
+
+The seventeenth pass (`runs/seventeenth_pass.rst`) keeps the cure of the
+lane's last routing markers at the markers. After the route stage, the via
+trim narrows the supply stacks beside its M3 markers to the kit's single-cut
+vias and removes a stack whose M4 pad an M4 short touches; the clean stage
+then routes only the signal nets of the markers left, through one incremental
+pass of the router and its marker-mode repair passes, with the clock tree's
+non-default rule off for that run. The routed ECO places the lane's
+late-clocked multi-pass flag as late as its 47 ps skew limit allows, and the
+top's clock trim combines the flavour steps of each partition pin's whole
+chain, to within 1 ps of its aim (bank groups now -22 ps). The committed flow
+made the lane's layout again from an empty folder in a clean clone, with an
+identical result, and the top was built from empty folders on its views. The
+figures below are those of the seventeenth pass, and the bank group's those
+of the sixteenth. The clean stage of the sixteenth pass, which ran the router
+on the whole routed strip, stays outside the flow as
+`flow/retired/route_clean_whole_strip.tcl`; it ran in the lane's flow at
+e8ee28c.
 
 Open, with the run records and the review table:
 
@@ -110,30 +123,25 @@ Open, with the run records and the review table:
   the busy window is 2.234% on VSS against 0.8%; its utilization is 48.0%
   against 52%.
 - The lane partition routes with no marker and passes routing, lvs, drc in
-  the deck's sampled windows and the own deck on its whole GDS, hold
-  (+0.5 ps), the port skew, clock slew and slew limits. Setup misses by
-  0.5 ps on one request input into its E0 multi-pass flag, whose path is all
-  SLVT and whose clock the port skew limit holds (+0.5 ps before the clean
-  stage rerouted the strip), and its drop over the busy window is 0.967% on
-  VSS against 0.8%.
-- The top meets setup (+9.8 ps) and hold (+7.6 ps in func, +0.1 ps in
-  shift), routes with no marker after pass 6, and passes lvs, drc in the
-  deck's 128 sampled windows with the own deck on its whole GDS, `crossings`,
+  the deck's sampled windows and the own deck on its whole GDS, setup
+  (+1.9 ps), hold (+0.5 ps), the port skew (48.8 ps), clock slew and slew
+  limits; its sign-off run reads SIGNOFF OPEN, with only its drop over the
+  busy window open (0.967% on VSS against 0.8%).
+- The top meets setup (+9.6 ps) and hold (+7.1 ps in func, +4.5 ps in
+  shift), routes with no marker after pass 7, and passes lvs, drc in the
+  deck's sampled windows with the own deck on its whole GDS, `crossings`,
   the clock limits and the slew limits; its sign-off run reads SIGNOFF OPEN,
   with `ir` (next item) and `levels` (the partitions' own runs) open.
 - The top's `ir` figure is the drop at the one node into which the command
   puts the lane partition's whole current (`tool:` row). The project's own
   check over the top's own cells stands in (`make top-ir`), and it misses by
-  0.060 points on VSS at a south port buffer.
-- The clock report fails on the bank groups' SRAM clock pins, +65.5 ps from
-  the group's own mean and +50.4, +51.0 and +55.0 ps from the block's in
-  groups 0, 1 and 2 (group 3 passes at +47.8 ps; the fifteenth pass, from
-  the thirteenth pass's placed top, read +46.2 to +51.4 ps). Flat timing
-  fails by 30.6 ps of setup on request inputs into the lane's E0 registers
-  (-32.4 ps on the fifteenth pass, -31.5 ps on the twelfth), and by 0.7 ps
-  of hold on one path inside the lane from its `clk_stage` registers to its
-  `clk` registers, with the top's two lane pins 1.1 ps apart at FF (record,
-  Sixteenth pass).
+  0.055 points on VSS at a south port buffer.
+- The clock report fails inside the bank group, whose SRAM clock pins stand
+  +65.5 ps from the group's own mean; across the block the groups' SRAM pins
+  read +48.0 to +48.3 ps and pass. Flat timing fails by 24.0 ps of setup on
+  request inputs into the lane's E0 registers (-31.5 ps on the twelfth pass),
+  and by 0.4 ps of hold on one bank group 3 output into the top's return
+  registers (record, Seventeenth pass).
 - A routed repair of slew pins and routing markers was tried in both
   partitions on the twelfth pass and left out of their flows
   (`runs/twelfth_pass.rst`); it runs by hand at 5e15266 and later. The top's
