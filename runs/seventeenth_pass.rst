@@ -153,6 +153,11 @@ byte-identical databases with the same messages.
      - 22.14 mW, 3,990.3 um2, 319,968 um
      - 22.15 mW, 3,990.3 um2, 319,950 um
 
+``signoff run --only drc --seed 2`` on the new layout, whose windows cover
+the first of the sixteenth pass's three places (106.409, 11.610 um), where a
+VDD stack is now narrowed, passes too (the deck in 36 other windows and the
+own deck on the whole GDS).
+
 Top
 ~~~
 
